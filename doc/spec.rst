@@ -1,0 +1,234 @@
+Siguniang-SEQ specification
+===========================
+
+Siguniang-SEQ is the bundle sequencer of one compute tile. It holds a compressed VLIW program in a 32 KB bundle store, runs it through a nest of up to four zero-overhead loops, and issues one bundle a cycle as up to four micro-ops: two DMA slots on the west edge, and a matrix and a vector slot on the east edge. Each slot has an address unit that keeps its live tensor streams in flops and steps them at every loop end. Counting semaphores order each slot against the completions that the engines return. The tile router loads everything over a 128-bit configuration link and receives status and events over a 64-bit link.
+
+The block is flat ASAP7 with one clock ``clk`` at 850 MHz (1176 ps). Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF. Ports, packet, program, micro-op and status formats are in the interface document (Siguniang-SEQ interface), and this document does not repeat them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - region
+   * - configuration
+     - ``seq_cfg``
+     - decodes packets, writes the store, descriptors, loop registers and semaphore counts, starts and stops, answers status reads
+     - north centre
+   * - status
+     - ``seq_status``
+     - status queue (8 entries) to the router, with its almost-full flag into the stall
+     - north centre
+   * - fetch engine
+     - ``seq_fetch``
+     - follows the loop nest at line granularity with its own copy of the loop registers, and requests up to two lines a cycle
+     - centre
+   * - bundle store
+     - ``seq_bstore``
+     - 16 banks in 4 quads, a request register and a return register at each quad
+     - south band
+   * - crossbar
+     - ``seq_xbar``
+     - routes fetch ports 0 and 1 and the packet write to the quads, and returns two lines in port order
+     - centre, north of the banks
+   * - line queue
+     - ``seq_lineq``
+     - 12 lines, each with its line number
+     - centre
+   * - aligner
+     - ``seq_align``
+     - finds the bundle at PC in the two oldest lines and makes the next-PC decision with the loop stack
+     - centre
+   * - loop stack
+     - ``seq_loop``
+     - four levels of enable, start, end, end line, trip count and count; the one-cycle loop-end decision
+     - centre
+   * - expander
+     - ``seq_expand``
+     - turns the slot mask into four 48-bit slot fields, feeds the wait lists, posts bundle events
+     - centre
+   * - address unit (x4)
+     - ``seq_addr``
+     - descriptor macro, ``LIVE_STREAMS`` live streams, stepping adders; forms the micro-op
+     - north-west (dma0, dma1), north-east (mtx, vec)
+   * - slot (x4)
+     - ``seq_slot``
+     - clock-gated slot queue (8 entries), grant counter, output register
+     - west and east columns
+   * - semaphores
+     - ``seq_sem``
+     - 32 counts, four increment ports, a wait list of 10 entries for each slot
+     - centre
+   * - wrappers
+     - ``seq_sram_256x64``, ``seq_sram_64x256``, ``seq_clock_gate``, ``seq_reset_sync``
+     - the only modules that name kit cells or macros
+     -
+
+Pipeline
+--------
+
+The fetch path is a fixed pipeline of registers, the same for every bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fetch stage
+     - register
+     - work in the cycle before the register
+   * - 1
+     - quad request register
+     - fetch decision, crossbar routing of the request
+   * - 2
+     - bank (macro input latch)
+     - wire to the bank
+   * - 3
+     - quad return register
+     - macro read
+   * - 4
+     - line queue
+     - crossbar select of the two returns
+   * - 5
+     - aligned bundle register (stage A)
+     - next-PC decision, bundle rotate
+
+Fetch latency, from the request register to the aligned bundle register, is 4 cycles for every bank, within the 5 allowed. No bank has a shorter path, so the far quad sets nothing. A fifth stage, added to every bank alike, is held in reserve for the far quad's return wire.
+
+After stage A the bundle moves through the expander (X), the address units (U), the slot queues (Q) and the output registers (O). The slot fields travel from the centre to the address units in X, so the loop decision and the stream step reach the far units as a registered field of the bundle, never as a broadcast.
+
+A START taken at edge s runs as follows when the first bundle has no wait:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - s
+     - START flit taken into the configuration unit's input register
+   * - s+1
+     - start command registered, counts reloaded
+   * - s+2
+     - first request in the quad request register (fetch stage 1)
+   * - s+6
+     - first bundle in the aligned bundle register (fetch stage 5)
+   * - s+7, s+8, s+9
+     - X, U, slot queue
+   * - s+10
+     - output register: ``*_uop_valid`` is high after this edge
+   * - s+11
+     - the micro-op can be taken by its engine
+
+The stages outside fetch therefore count 7 edges: fetch latency is the edge at which the first micro-op can be taken, less the START's edge, less 7. The bench measures it so for a first bundle in each of the 16 banks.
+
+Fetch and alignment
+-------------------
+
+The fetch engine repeats the loop-end decision on line numbers, using each level's end line, so it requests lines in exactly the order that the aligner consumes them. At its current line L it examines the enabled levels from 0 outwards. A level whose end line is L either iterates (its fetch count is above 1: decrement, the next line is the level's start line, and the search stops) or completes (count reloaded, and the search goes on outwards). If no level iterates, the next line is L + 1.
+
+It makes two such decisions in a cycle. Port 0 requests the next line and port 1 the one after it, which at a back edge is the loop top. Port 1 is used only when the two lines lie in different quads and two credits are free. The crossbar gives each quad one access a cycle, fetch ports first, and a packet write takes a quad that no fetch port uses in that cycle.
+
+The aligner holds the two oldest lines of the queue. Each cycle it takes the header at ``PC[3:0]`` of the head line, computes the bundle's length ``1 + 3 x popcount(mask)``, makes the loop decision with the loop stack, and pops lines:
+
+- a bundle that iterates a level pops every line it touches (1 or 2), since the next lines in the queue are the loop top's;
+- otherwise it pops the head line when the next PC lies in the next line, and nothing else.
+
+This next-PC loop (a 16:1 select of the 4-bit mask, a popcount, a 14-bit add, four 14-bit compares, the priority and the PC select) is the block's one single-cycle recurrence. The 208-bit rotate of the bundle is outside it. A bundle is taken only when every line that it touches is in the window, so a short queue gives bubbles, never wrong bundles.
+
+Each queue entry carries its line number. The aligner compares the head's number with ``PC[13:4]`` (and the second line's with the next line when a bundle crosses). A mismatch sets error bit 4 and stops the program as a STOP packet does, with bit 49 in the done word. The aligner also sets error bit 3 when a level's end bundle does not end in its end line.
+
+Straight-line code consumes at most one line a cycle. A back edge whose end bundle crosses a line consumes two lines in one cycle, and a one-bundle body that crosses a line consumes two lines every cycle. A line's credit is taken when the fetch engine decides to request it and is returned by the aligner's pop in the same cycle's next-PC decision, with no register between. The credit loop is 6 cycles (decision, the four fetch stages, and the pop), so the line queue needs 2 x 6 = 12 entries to sustain two lines a cycle, and 14 if the reserve stage is used.
+
+Loop nest
+---------
+
+At the bundle at PC, the enabled levels are examined from 0 outwards. A level with PC equal to its end either iterates (count above 1: decrement, the next PC is its start, it is the level that stepped, and the search stops) or completes (count reloaded to the trip count, and the search goes on outwards). A level whose end is not PC is passed over. If no level iterates, the next PC is PC plus the bundle's length. This is the counter scheme of the reference paper on controller generation for tiled loop accelerators (Section III.B), with the stride table moved into the address units.
+
+The fetch engine and the loop stack keep separate counts, which agree because both see the same sequence of end lines and end bundles. Both sets are reloaded from the trip counts at every START, so a stopped program leaves nothing behind.
+
+Streams
+-------
+
+A live stream holds a 40-bit address, four 24-bit pre-adjusted strides and an 11-bit attribute. It is loaded from one of its slot's 64 descriptors.
+
+The step rule: at every bundle at which level l stepped, every live stream of every slot adds its pre-adjusted stride for level l, sign-extended, modulo 2^40. This happens whether or not the slot has a field in that bundle, so a stream's clock enable is "a level stepped, or this slot loads a stream", never the slot's presence. A level that completes holds its last index until an outer level steps, so an epilogue bundle after an inner loop sees the inner index at its trip count less one. The compiler computes each pre-adjusted stride as the level's stride less the spans of the inner levels (``stride[l] - sum over k < l of (trip[k] - 1) x stride[k]``), and it must fit the signed 24-bit field (-2^23 to 2^23 - 1). No hardware checks the range, so a stride that does not fit gives a wrong address without an error.
+
+A micro-op carries its streams' addresses from before its own bundle's step. A stream load issued by bundle b reads the macro as b moves from X to U. The macro is enabled only when that stage advances, so a stalled bundle in U keeps the macro's output, and the stream takes the data as b leaves U. The load therefore takes effect from bundle b+1 and costs no cycle.
+
+Descriptors are stored in macro word bits ``[39:0]`` base, ``[63:40]``, ``[87:64]``, ``[111:88]`` and ``[135:112]`` the strides of levels 0 to 3, and ``[146:136]`` the attribute. Bits ``[255:147]`` are written as zero and never read.
+
+Issue and stalls
+----------------
+
+A ready drop holds only its own slot's output register and queue. Each slot queue raises a registered almost-full flag while its free entries are 2 or fewer, and the status queue raises a fifth flag by the same rule. Each front-end unit (aligner, loop stack, expander and the four address units) registers its own copy of the OR of the five flags, so no single net fans out to all of them. While the copy is high, stages A, X and U hold together. The fetch engine runs on until the line queue's credit ends.
+
+The threshold of 2 comes from the stall latency. Occupancy seen after edge e sets the flag at edge e+1, and the unit copies at edge e+2, so stage U can still write the queue at edges e+1 and e+2 and holds from edge e+3. Two free entries therefore cover every bundle in flight. The status queue counts the same way, since a bundle posts its word as it leaves X. Its last 2 entries are kept for bundles: a status reply or an error word is written only while more than 2 entries are free, and ``seq_cfg`` holds ``rtr_cfg_ready`` low while a reply waits.
+
+Each slot queue has 8 entries, so 6 can fill before the flag rises, which covers several waiting micro-ops and short ready drops without a stall.
+
+Semaphore waits are granted in ``seq_sem``. Each slot's wait field (or the field's absence) enters that slot's wait list as the bundle moves from X to U. An entry stays until it is granted, which is before or while its micro-op is in U or in the queue, so a list needs 1 + 8 = 9 entries and has 10. The grant travels to the slot as a registered pulse, and the slot counts grants against its queue in order: the head issues once it is granted and the output register is free. A grant is never repeated for one entry and never lost while the output register is held. An entry without a wait is granted without a count, so satisfied waits cost no cycle and a slot issues one micro-op a cycle.
+
+An increment seen at edge t is in the pin register after t, updates the count at t+1, makes a registered grant at t+2 and fills the output register at t+3, so the dependent micro-op can be taken at edge t+4: 4 cycles. A second waiter in the same slot whose increment came in the same cycle is granted one cycle later and can be taken at t+5. Both are within the 5 allowed.
+
+Start, stop and idle
+--------------------
+
+The sequencer is idle when it is not running, stages A, X and U are empty, every slot queue, output register and wait list is empty, and the fetch engine has no read in flight and an empty line queue. Packets that write state or start a program are taken only while idle (see the interface).
+
+START loads PC, reloads every count in both the loop stack and the fetch engine, and sets running. Because START needs idle, the line queue is empty, every credit is back and no read is in flight, so nothing from an earlier program can reach the aligner.
+
+A bundle with the stop bit is executed like any other, including its loop decision and stream step, and is the last one taken. A STOP packet makes the aligner take no further bundle. In both cases running is cleared, the fetch engine stops requesting, the line queue is emptied, and lines still in flight are dropped as they return, counted by the fetch engine's outstanding-read counter. The micro-ops already past stage A still issue. Idle follows once they have.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk``. The constraints set 35 ps of setup and 10 ps of hold uncertainty and 5% derates, early and late, in both modes, and 10% on the SRAM instances, whose Liberty is typical only. Clock gates are ``seq_clock_gate`` around the kit's ICG, with its test enable on ``scan_en``. They gate each slot queue's storage (enabled on a write) and each address unit's streams (enabled when a level steps or the slot loads a stream). SRAM clocks are not gated.
+
+``rst_n`` enters ``seq_reset_sync``, two flops that assert at once and release at the second edge. Every unit takes a registered copy of the synchronized reset. The handshake outputs (``rtr_cfg_ready``, ``rtr_sts_valid`` and every ``*_uop_valid``) are cleared straight from the synchronizer, one stage ahead of the unit copies, and rise again only from the unit's own state, so no port completes a transfer while the logic behind it is in reset. The cycle in which each port first accepts a transfer is in the interface document (Reset). What the reset clears and keeps is stated there too.
+
+Every flop except the synchronizer's two is a scan flop, in 8 chains balanced within one flop and ordered by placement, with ``scan_in`` and ``scan_out`` on the south edge. SRAMs are outside the chains. In ``shift`` mode ``scan_en`` is 1 and every port has 40% of the 10 ns period.
+
+Floorplan
+---------
+
+The block is flat. The outline is rectangular at about 1.3:1, and the starting utilization is 52% of the core area that macros, halos and the keep-out leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 16 banks (16.72 x 42.0)
+     - 11,235
+   * - 4 descriptor macros (33.25 x 46.8)
+     - 6,224
+   * - halos (2 um, a 6 um pin channel for each facing pair of banks, a 12 um channel for each descriptor pair)
+     - about 6,900
+   * - keep-out, 14 x 14 um in the south-east corner, all layers to M7
+     - 196
+   * - standard cells of the scan-inserted netlist (trial estimate)
+     - about 7,700
+   * - free area at 52%
+     - about 14,800
+   * - core
+     - about 39,400, so about 226 x 174 um
+
+The trial outline comes from this estimate. RTL freeze replaces it with the measured cell area of the scan-inserted netlist.
+
+Regions follow the data flow:
+
+- South band: the bundle store in two rows of eight banks (upper row quads 0 and 1, lower row quads 2 and 3), about 170 x 90 um. Banks are mirrored in pairs so that each pair's pins face one shared channel, and a quad is two adjacent pairs.
+- North-west and north-east corners: the descriptor macros side by side in pairs (dma0 and dma1 west, mtx and vec east), about 83 x 51 um each with halos, mirrored so that the two macros' pin edges face one 12 um channel. The channel carries about 300 used nets from each macro south to its address unit.
+- Directly south of each descriptor pair: the pair's two address units.
+- West and east columns, about 28 um wide: slot queues and output registers next to their pins. The keep-out lies at the foot of the east column, below the east pins, so it displaces no bank.
+- Centre of the strip, north of the bank rows: crossbar and line queue. North of them: aligner, loop stack, fetch engine, expander, semaphores, and the configuration and status units at the router pins.
+- South edge: scan pins, ``clk`` and ``rst_n`` near the middle. The keep-out holds no pin, cell or wire below M8.
+
+Macros sit on the manufacturing grid in orientations N and FN only (the fakeram pins are on one side, on M4). Signal routing uses M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps that also cross the macros' M4 supply pins, and M8 and M9 straps that carry the block's supply pins.
+
+Power
+-----
+
+IR drop is computed with 3 mW for each bank and 5 mW for each descriptor macro at full rate. The macro Liberty already gives each macro an internal energy of 1.345 pJ on each clock edge, 2.29 mW at 850 MHz, and signoff adds ``power.macro_mw`` to that. The configuration therefore sets 3 - 2.29 = 0.71 mW for a bank and 5 - 2.29 = 2.71 mW for a descriptor macro. These figures are from the Liberty arithmetic and are replaced by each macro's total from the first power report.
