@@ -269,6 +269,8 @@ A packet takes effect after its last flit has been accepted, and as a whole: a p
 
 A packet is malformed, dropped and reported with error bit 0 when its opcode is reserved, when ``rtr_cfg_last`` comes before the opcode's length (a truncated packet ends there), when the opcode's last flit arrives without ``rtr_cfg_last`` (the unit then discards flits up to and including the next flit with ``rtr_cfg_last``), or when a LOOP_WRITE has a trip count of zero.
 
+A packet that is both malformed and needs idle while the sequencer is busy is reported with error bit 0 only.
+
 A packet marked "needs idle" that arrives while the sequencer is not idle is accepted from the link, dropped and reported with error bit 1. STOP and STATUS_READ are therefore never held behind a write. A router that needs the write waits for idle (status reply bit 1) and sends it again.
 
 The unit accepts at most one flit a cycle. ``rtr_cfg_ready`` is low only after reset (see Reset) and while a STATUS_READ reply waits for room in the status queue.
@@ -302,7 +304,7 @@ Each of the four levels has the fields below. A LOOP_WRITE sets all of them, and
      - 16
      - iterations, at least 1
 
-Level 0 is the innermost. Every enabled level must have its end bundle on the path that the program runs, and a level's body must lie inside the body of every enabled outer level. A program that breaks these rules is reported (error bits 3 and 4) but its micro-ops are undefined.
+Level 0 is the innermost. START does not touch the live streams, so a program can use streams that an earlier program left. Every enabled level must have its end bundle on the path that the program runs, and a level's body must lie inside the body of every enabled outer level. A program that breaks these rules is reported (error bits 3 and 4) but its micro-ops are undefined. Whether bit 3 is also set when the line order breaks at an end bundle is not defined.
 
 Status words
 ------------
@@ -344,7 +346,11 @@ Status words
    * - 5 to 7
      - reserved
 
+The count in a done word or a status reply is the number of bundles executed since the last START, which is one more than the last bundle number. It stays at that value until the next START, and reset sets it to zero.
+
 A bundle whose event bit is set posts one bundle event when it leaves the expander. A bundle with the stop bit posts a done word instead (so a bundle posts at most one word). A STOP packet, or a line-order error, posts a done word after the last bundle that was executed, with PC and count of that bundle (PC zero and count zero if none was executed). Error bits are sticky: each cause sets its bit, and one error word carries every bit that is set when it is written, which clears them.
+
+At a line-order stop the done word comes before the error word that reports it. Error words written while a program runs have no fixed place among its bundle events.
 
 Status words leave in the order in which they are written. In a cycle where several are ready, a bundle's word is written first, then a status reply, then an error word. Holding ``rtr_sts_ready`` low loses no word of any kind: bundles stall before the queue fills, and replies and error words wait for room outside the entries kept for bundles in flight.
 

@@ -1,0 +1,40 @@
+{
+  "top": "seq_top",
+  "files": [
+    "rtl/seq_top.v",
+    "rtl/seq_reset_sync.v",
+    "rtl/seq_clock_gate.v",
+    "rtl/seq_cfg.v",
+    "rtl/seq_status.v",
+    "rtl/seq_fetch.v",
+    "rtl/seq_bstore.v",
+    "rtl/seq_sram_256x64.v",
+    "rtl/seq_xbar.v",
+    "rtl/seq_lineq.v",
+    "rtl/seq_align.v",
+    "rtl/seq_loop.v",
+    "rtl/seq_expand.v",
+    "rtl/seq_addr.v",
+    "rtl/seq_sram_64x256.v",
+    "rtl/seq_slot.v",
+    "rtl/seq_sem.v"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "seq_tb",
+    "files": ["tb/seq_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/seq_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/seq/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
