@@ -398,7 +398,7 @@ Outcomes where requests meet
 Reset
 -----
 
-The sequencer has one clock domain, so a reset of this block is a reset of all of it. It clears every register, the line queue, the loop counts and enables, the live streams, the semaphore counts, the wait lists, the slot queues and the status queue. The bundle store and the descriptors keep their contents. The engines' increments for micro-ops issued before the reset can still arrive after it and are counted, so the block alone is reset only in a drained tile.
+The sequencer has one clock domain, so a reset of this block is a reset of all of it. It clears every control register and valid bit, the line queue, the loop counts and enables, the live streams, the semaphore counts, the wait lists, the slot queues and the status queue. Data registers behind a cleared valid bit (line queue entries, the aligned bundle, bank return data) are not cleared, and no port shows them. The bundle store and the descriptors keep their contents. The engines' increments for micro-ops issued before the reset can still arrive after it and are counted, so the block alone is reset only in a drained tile.
 
 Edges are counted from the release: edge 1 is the first rising edge of ``clk`` at which ``rst_n`` is seen high.
 

@@ -135,11 +135,11 @@ The aligner holds the two oldest lines of the queue. Each cycle it takes the hea
 - a bundle that iterates a level pops every line it touches (1 or 2), since the next lines in the queue are the loop top's;
 - otherwise it pops the head line when the next PC lies in the next line, and nothing else.
 
-This next-PC loop (a 16:1 select of the 4-bit mask, a popcount, a 14-bit add, four 14-bit compares, the priority and the PC select) is the block's one single-cycle recurrence. The 208-bit rotate of the bundle is outside it. A bundle is taken only when every line that it touches is in the window, so a short queue gives bubbles, never wrong bundles.
+This next-PC loop (a 16:1 select of the 4-bit mask, a popcount, a 14-bit add, four 14-bit compares, the priority and the PC select) is the block's one single-cycle recurrence. The line queue's read pointer closes the same loop, since the pop count moves it and it selects the next head, so the worst path of the recurrence runs from that pointer through the 12:1 head select back to itself. The 208-bit rotate of the bundle is outside it. A bundle is taken only when every line that it touches is in the window, so a short queue gives bubbles, never wrong bundles.
 
 Each queue entry carries its line number. The aligner compares the head's number with ``PC[13:4]`` (and the second line's with the next line when a bundle crosses). A mismatch sets error bit 4 and stops the program as a STOP packet does, with bit 49 in the done word. The aligner also sets error bit 3 when a level's end bundle does not end in its end line.
 
-Straight-line code consumes at most one line a cycle. A back edge whose end bundle crosses a line consumes two lines in one cycle, and a one-bundle body that crosses a line consumes two lines every cycle. A line's credit is taken when the fetch engine decides to request it and is returned by the aligner's pop in the same cycle's next-PC decision, with no register between. The credit loop is 6 cycles (decision, the four fetch stages, and the pop), so the line queue needs 2 x 6 = 12 entries to sustain two lines a cycle, and 14 if the reserve stage is used.
+Straight-line code consumes at most one line a cycle. A back edge whose end bundle crosses a line consumes two lines in one cycle, and a one-bundle body that crosses a line consumes two lines every cycle. A line's credit is taken when the fetch engine decides to request it, and the aligner's pop returns it straight into the credit counter at the edge that ends the pop's cycle, with no register between. A credit is therefore out for 5 cycles (the decision and the four fetch stages up to the pop), and 2 x 5 = 10 entries sustain two lines a cycle. The queue has 12, which leaves room for the reserve stage (2 x 6 = 12). Feeding the pop into the same cycle's fetch decision would save one entry but join the recurrence to the request register, so it is not done.
 
 Loop nest
 ---------
