@@ -273,7 +273,7 @@ A packet that is both malformed and needs idle while the sequencer is busy is re
 
 A packet marked "needs idle" that arrives while the sequencer is not idle is accepted from the link, dropped and reported with error bit 1. STOP and STATUS_READ are therefore never held behind a write. A router that needs the write waits for idle (status reply bit 1) and sends it again.
 
-The unit accepts at most one flit a cycle. ``rtr_cfg_ready`` is low only after reset (see Reset) and while a STATUS_READ reply waits for room in the status queue.
+The unit accepts at most one flit a cycle. ``rtr_cfg_ready`` is low only after reset (see Reset) and while a STATUS_READ reply waits for room in the status queue. Because ``rtr_cfg_ready`` is registered, one more flit can be taken in the cycle after a reply starts to wait. That flit is held in the input register and decoded once the reply has been written.
 
 After every reset the unit discards flits up to and including the next one with ``rtr_cfg_last``. The router must therefore send a NOP first after each reset. If the reset fell inside a packet, the NOP is the flit that ends the discard and the rest of the interrupted packet is lost with it. If not, the NOP itself is discarded. Either way the first packet after the NOP is decoded. The discard reports no error.
 
@@ -352,7 +352,7 @@ A bundle whose event bit is set posts one bundle event when it leaves the expand
 
 At a line-order stop the done word comes before the error word that reports it. Error words written while a program runs have no fixed place among its bundle events.
 
-Status words leave in the order in which they are written. In a cycle where several are ready, a bundle's word is written first, then a status reply, then an error word. Holding ``rtr_sts_ready`` low loses no word of any kind: bundles stall before the queue fills, and replies and error words wait for room outside the entries kept for bundles in flight.
+The status queue holds 8 words behind the ``rtr_sts_data`` output register. Status words leave in the order in which they are written. In a cycle where several are ready, a bundle's word is written first, then a status reply, then an error word. Holding ``rtr_sts_ready`` low loses no word of any kind: bundles stall before the queue fills, and replies and error words wait for room outside the entries kept for bundles in flight.
 
 Semaphores
 ----------
@@ -362,6 +362,7 @@ There are 32 semaphores with 8-bit counts. SEM_WRITE sets a count while idle. Re
 - Every increment presented in a cycle counts, including several on one semaphore in one cycle. A count never passes 255: increments beyond it are dropped and set error bit 2.
 - Each slot has a wait list in program order. Its oldest entry is granted when it has no wait, or when its semaphore's count is above zero after older competing entries (below) have been served. A grant of a waiting entry takes one from the count. At most one entry of each slot is granted a cycle.
 - Where the oldest entries of several slots wait on one semaphore in the same cycle, the one from the oldest bundle is granted first, and entries of one bundle go in slot order (dma0, dma1, mtx, vec). The order of two slots' waits on one semaphore is otherwise free, so a program that needs an order between slots must use separate semaphores.
+- A SEM_WRITE and an increment of the same semaphore in one cycle: the write wins and the increment is lost. A SEM_WRITE is only taken while idle, so only a late increment from an earlier program can meet it.
 - An increment and a grant of the same semaphore in one cycle both take effect: the grant is decided on the count before the increment, and the new count is the old one plus the increments less the grants.
 
 Outcomes where requests meet

@@ -841,7 +841,7 @@ module seq_tb;
         int first_take;
         logic [25:0] ops [4];
         for (int s = 0; s < 4; s++) ops[s] = 26'h0B000 + 26'(16 * (4 * quad + bank) + s);
-        void'(put_bundle(pc, 4'hF, 1'b1, 1'b0,
+        void'(put_bundle(pc, 4'hF, 1'b1, 1'(bank % 2),
                          slot_field(0, 0, 0, 0, 0, 0, 0, ops[0]), slot_field(0, 0, 0, 0, 0, 0, 0, ops[1]),
                          slot_field(0, 0, 0, 0, 0, 0, 0, ops[2]), slot_field(0, 0, 0, 0, 0, 0, 0, ops[3])));
         store_program();
@@ -870,6 +870,25 @@ module seq_tb;
         wait_idle();
       end
     end
+
+    // a program that wraps from line 1023 to line 0
+    begin
+      int pc = 16 * 1023 + 12;
+      clear_records();
+      for (int s = 0; s < 4; s++) expect_uop(s, plain_uop(s, 26'h0B400 + 26'(s)));
+      pc = put_bundle(pc, 4'hF, 1'b0, 1'b1,
+                      slot_field(0, 0, 0, 0, 0, 0, 0, 26'h0B400), slot_field(0, 0, 0, 0, 0, 0, 0, 26'h0B401),
+                      slot_field(0, 0, 0, 0, 0, 0, 0, 26'h0B402), slot_field(0, 0, 0, 0, 0, 0, 0, 26'h0B403));
+      void'(put_bundle(pc, 4'h1, 1'b1, 1'b0, slot_field(0, 0, 0, 0, 0, 0, 0, 26'h0B404), 48'd0, 48'd0, 48'd0));
+      expect_uop(0, plain_uop(0, 26'h0B404));
+      expect_status(event_word(16 * 1023 + 12, 0));
+      expect_status(done_word(14'(pc), 2, 0, 0));
+      store_program();
+      send_start(16 * 1023 + 12);
+      wait_expected(400, "program across the last line");
+      wait_idle();
+    end
+
     if (latency_max > 0) begin
       $display("FIGURE fetch_latency_cycles %0d", latency_max);
       $display("FIGURE fetch_latency_spread_cycles %0d", latency_max - latency_min);
