@@ -1,6 +1,6 @@
 // Address unit of one slot: descriptor macro, live streams and micro-op formation.
 module seq_addr #(
-    parameter LIVE_STREAMS = 6,
+    parameter LIVE_STREAMS = 4,
     parameter UOP_WIDTH    = 96     // 96 for a DMA slot, 128 for matrix and vector
 ) (
     input  wire                                 clk,

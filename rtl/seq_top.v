@@ -1,6 +1,6 @@
 // Siguniang-SEQ, the VLIW bundle sequencer of one compute tile.
 module seq_top #(
-    parameter LIVE_STREAMS = 6
+    parameter LIVE_STREAMS = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
