@@ -1,0 +1,133 @@
+DESIGN ?= seq
+NUM_THREADS ?= 8
+LIVE_STREAMS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+CORE_WIDTH ?=
+CORE_HEIGHT ?=
+BUILD_DIR ?= build/$(DESIGN)
+LOG_DIR := $(BUILD_DIR)/logs
+QUICK_PLACE ?= 0
+export DESIGN NUM_THREADS LIVE_STREAMS FLOW_HOME BUILD_DIR CORE_WIDTH CORE_HEIGHT QUICK_PLACE
+
+# The design file lists the RTL once it exists.
+DESIGN_JSON := designs/$(DESIGN).json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+else
+RTL_FILES ?= $(wildcard rtl/*.v)
+endif
+export RTL_FILES
+
+PYTHON_EXE ?= python3
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+YOSYS := yosys -q
+
+# STAGE INPUTS
+SETUP := flow/libraries.tcl flow/$(DESIGN)/setup.tcl
+COMMON := $(SETUP) flow/common.tcl constraints/common.sdc constraints/func.sdc
+SYNTH_INPUTS := $(RTL_FILES) $(SETUP) flow/synth.tcl flow/abc.script
+FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.tcl flow/scan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl
+GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl
+PLACE_INPUTS := $(COMMON) flow/place.tcl flow/$(DESIGN)/regions.tcl
+CTS_INPUTS := $(COMMON) flow/cts.tcl flow/$(DESIGN)/clock.tcl
+ROUTE_INPUTS := $(COMMON) flow/route.tcl
+FINAL_INPUTS := $(COMMON) flow/final.tcl
+
+# A stage runs again when the hash of its inputs, its settings and the stamp
+# of the stage before it differs from its own stamp. File dates play no part.
+# $(1) stage, $(2) stage before it, $(3) inputs, $(4) output, $(5) command,
+# $(6) settings
+define run_stage
+	@mkdir -p $(LOG_DIR)
+	@hash=$$( { cat $(BUILD_DIR)/$(2).stamp 2>/dev/null; cat $(3); echo $(DESIGN) $(6); } \
+	  | sha256sum | cut -d ' ' -f 1 ); \
+	if [ -f $(BUILD_DIR)/$(4) ] && [ "$$hash" = "$$(cat $(BUILD_DIR)/$(1).stamp 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(BUILD_DIR)/$(1).stamp; \
+	  echo "$(1): running, log in $(LOG_DIR)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! $(5) > $(LOG_DIR)/$(1).log 2>&1; then \
+	    tail -n 20 $(LOG_DIR)/$(1).log; echo "$(1): failed"; exit 1; \
+	  fi; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(BUILD_DIR)/$(1).stamp; \
+	fi
+endef
+
+.PHONY: all synth floorplan global_place place cts route final check ci-flow image clean
+
+all: place
+
+synth:
+	@mkdir -p $(BUILD_DIR)
+	$(call run_stage,1_synth,,$(SYNTH_INPUTS),1_synth.v,env OUT_DIR=$(BUILD_DIR) $(YOSYS) -c flow/synth.tcl,$(LIVE_STREAMS))
+	@cat $(BUILD_DIR)/synth_summary.txt
+
+floorplan: synth
+	$(call run_stage,2_floorplan,1_synth,$(FLOORPLAN_INPUTS),2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl,$(CORE_WIDTH) $(CORE_HEIGHT))
+
+global_place: floorplan
+	$(call run_stage,3_1_global_place,2_floorplan,$(GLOBAL_PLACE_INPUTS),3_1_global_place.odb,$(OPENROAD) flow/global_place.tcl,$(QUICK_PLACE))
+
+place: global_place
+	$(call run_stage,3_place,3_1_global_place,$(PLACE_INPUTS),3_place.odb,$(OPENROAD) flow/place.tcl)
+	@cat $(BUILD_DIR)/reports/3_place.summary.txt $(BUILD_DIR)/reports/3_place.regions.txt
+
+cts: place
+	$(call run_stage,4_cts,3_place,$(CTS_INPUTS),4_cts.odb,$(OPENROAD) flow/cts.tcl)
+
+route: cts
+	$(call run_stage,5_route,4_cts,$(ROUTE_INPUTS),5_route.odb,$(OPENROAD) flow/route.tcl)
+
+final: route
+	$(call run_stage,6_final,5_route,$(FINAL_INPUTS),6_final.odb,$(OPENROAD) flow/final.tcl)
+
+# CHECKS
+check: place
+	env CHECK_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) tests/check_floorplan.tcl
+
+# The CI flow builds in a folder of its own, since its placement is quicker
+# and rougher than the flow's.
+ci-flow:
+	$(MAKE) global_place BUILD_DIR=$(BUILD_DIR)/ci QUICK_PLACE=1
+	env CHECK_DB=$(BUILD_DIR)/ci/3_1_global_place.odb $(OPENROAD) tests/check_floorplan.tcl
+
+# Picture of a stage's database, without the supply grid: make image STAGE=3_place
+STAGE ?= 3_place
+image:
+	env STAGE=$(STAGE) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/image.tcl
+	@echo $(BUILD_DIR)/reports/$(STAGE).png
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# OWN CHECKS
+# The scan and Vt checks read a netlist written from the database of
+# CHECK_STAGE, unless CHECK_NETLIST names one. XCHECK_FILES are RTL files
+# that take the place of the design's files of the same name.
+CHECK_DIR ?= build/checks
+CHECK_STAGE ?= 3_place
+CHECK_NETLIST ?=
+SLVT_LIMIT ?= 32
+XCHECK_FILES ?=
+checked_netlist = $(or $(CHECK_NETLIST),$(CHECK_DIR)/$(CHECK_STAGE).v)
+
+.PHONY: xcheck scan-check vt-check check-netlist
+
+xcheck:
+	env CHECK_DIR=$(CHECK_DIR) tests/xcheck/run.sh $(XCHECK_FILES)
+
+check-netlist:
+ifeq ($(CHECK_NETLIST),)
+	@mkdir -p $(CHECK_DIR)
+	env CHECK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb CHECK_NETLIST=$(CHECK_DIR)/$(CHECK_STAGE).v \
+	  $(OPENROAD) tests/scan/write_netlist.tcl > $(CHECK_DIR)/write_netlist.log 2>&1 \
+	  || { tail -n 5 $(CHECK_DIR)/write_netlist.log; exit 1; }
+endif
+
+scan-check: check-netlist
+	env CHECK_DIR=$(CHECK_DIR) tests/scan/run.sh $(checked_netlist)
+
+vt-check: check-netlist
+	tclsh tests/vt_share.tcl $(checked_netlist) $(SLVT_LIMIT)

@@ -1,0 +1,88 @@
+source flow/common.tcl
+load_stage 3_place
+read_constraints func
+source flow/$design/clock.tcl
+
+# MACRO CLOCK PINS
+# The tree builder would put the SRAMs on a tree of their own, clocked well
+# ahead of the flops. Their clock pins leave the clock net here and join the
+# nearest leaf of the register tree once it is built.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm $clock_port] getNet]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clocks $iterm
+  }
+}
+foreach iterm $macro_clocks {
+  $iterm disconnect
+}
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
+  -sink_clustering_max_diameter $clock_sink_cluster_diameter -repair_clock_nets
+
+# Leaves of the tree that drive flops and reach the clock port through
+# buffers only. A leaf behind a clock gate would stop the SRAM's clock.
+proc free_leaves {port_net} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set drives_flops 0
+    foreach load [$net getITerms] {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        set drives_flops 1
+        break
+      }
+    }
+    if {!$drives_flops} {
+      continue
+    }
+    set upstream [[$inst findITerm A] getNet]
+    while {$upstream ne $port_net} {
+      set driver [$upstream getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set upstream [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$upstream eq $port_net} {
+      lappend leaves [list {*}[$inst getLocation] $net]
+    }
+  }
+  return $leaves
+}
+
+set leaves [free_leaves $clock_net]
+foreach iterm $macro_clocks {
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves {
+    lassign $leaf leaf_x leaf_y net
+    list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net
+  }]] 0 1]
+  $iterm connect $nearest
+}
+
+# TIMING REPAIR
+# The constraints are read again now that the tree exists, so that port
+# budgets count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+repair_clock_nets
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
+detailed_placement
+global_connect
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing 4_cts
+report_clock_skew > $report_dir/4_cts.skew.rpt
+
+save_stage 4_cts
