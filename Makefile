@@ -131,3 +131,10 @@ scan-check: check-netlist
 
 vt-check: check-netlist
 	tclsh tests/vt_share.tcl $(checked_netlist) $(SLVT_LIMIT)
+
+# CI
+# The README's test command. Function checks and the quick flow run side by
+# side; tests/ci.sh prints one line for each step and a closing tally.
+.PHONY: ci
+ci:
+	env NUM_THREADS=$(NUM_THREADS) tests/ci.sh

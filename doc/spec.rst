@@ -37,7 +37,7 @@ Units
      - centre, north of the banks
    * - line queue
      - ``seq_lineq``
-     - 12 lines, each with its line number
+     - 12 lines (a two-line window and a 10-entry backing store), each with its line number
      - centre
    * - aligner
      - ``seq_align``
@@ -135,7 +135,7 @@ The aligner holds the two oldest lines of the queue. Each cycle it takes the hea
 - a bundle that iterates a level pops every line it touches (1 or 2), since the next lines in the queue are the loop top's;
 - otherwise it pops the head line when the next PC lies in the next line, and nothing else.
 
-This next-PC loop (a 16:1 select of the 4-bit mask, a popcount, a 14-bit add, four 14-bit compares, the priority and the PC select) is the block's one single-cycle recurrence. The line queue's read pointer closes the same loop, since the pop count moves it and it selects the next head, so the worst path of the recurrence runs from that pointer through the 12:1 head select back to itself. The 208-bit rotate of the bundle is outside it. A bundle is taken only when every line that it touches is in the window, so a short queue gives bubbles, never wrong bundles.
+This next-PC loop (a 16:1 select of the 4-bit mask, a popcount, a 14-bit add, four 14-bit compares, the priority and the PC select) is the block's one single-cycle recurrence. The two oldest lines are a window of registers in front of a 10-entry backing store, so the header select and the rotate read registers only. The lines that may refill the window are chosen before the pop is known, from the backing store by its own early pointer or straight from the crossbar when the store is empty, and the pop count closes the loop through a 3:1 select at the window's inputs. The 208-bit rotate of the bundle is outside it. A bundle is taken only when every line that it touches is in the window, so a short queue gives bubbles, never wrong bundles.
 
 Each queue entry carries its line number. The aligner compares the head's number with ``PC[13:4]`` (and the second line's with the next line when a bundle crosses). A mismatch sets error bit 4 and stops the program as a STOP packet does, with bit 49 in the done word. The aligner also sets error bit 3 when a level's end bundle does not end in its end line.
 

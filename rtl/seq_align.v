@@ -54,9 +54,11 @@ module seq_align (
     reg         stall_q;
     reg  [13:0] pc;
     reg  [9:0]  line_next;      // pc[13:4] + 1, kept beside PC
+    reg  [3:0]  rotate_offset;  // copy of pc[3:0]
+    reg  [13:0] loop_pc;        // copy of pc
     reg         stop_pending;
 
-    assign align_pc = pc;
+    assign align_pc = loop_pc;
 
     // HEADER AT PC
     wire [4:0]   header = head_data[{pc[3:0], 4'd0} +: 5];
@@ -129,7 +131,7 @@ module seq_align (
 
     // BUNDLE ROTATE
     wire [511:0] window = {second_data, head_data};
-    wire [207:0] rotated = window[{1'b0, pc[3:0], 4'd0} +: 208];
+    wire [207:0] rotated = window[{1'b0, rotate_offset, 4'd0} +: 208];
 
     // RESET AND STALL COPIES
     // Each unit keeps its own copies, since synthesis would otherwise merge
@@ -145,22 +147,41 @@ module seq_align (
     end
 
     // PROGRAM STATE
+    // The loop stack compares its own copy of PC, so the four end compares do not load the recurrence's PC.
+    // Synthesis merges two equal flops unless both carry keep, so this block has it as well as the rotate copy below.
+    (* keep *)
     always @(posedge clk) begin
         if (rst_q) begin
             pc <= 14'd0;
+            loop_pc <= 14'd0;
             line_next <= 10'd1;
             running <= 1'b0;
             stop_pending <= 1'b0;
         end else begin
             if (start_valid) begin
                 pc <= start_pc;
+                loop_pc <= start_pc;
                 line_next <= start_pc[13:4] + 10'd1;
             end else if (take) begin
                 pc <= loop_step ? loop_step_target : pc_sequential;
+                loop_pc <= loop_step ? loop_step_target : pc_sequential;
                 line_next <= loop_step ? target_line_next : entering_now ? line_after_next : line_next;
             end
             running <= start_valid | (running & ~flush);
             stop_pending <= running & stop_now & ~flush;
+        end
+    end
+
+    // ROTATE OFFSET
+    // The rotate has its own copy of PC[3:0], so its hundreds of select loads stay off the recurrence.
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst_q) begin
+            rotate_offset <= 4'd0;
+        end else if (start_valid) begin
+            rotate_offset <= start_pc[3:0];
+        end else if (take) begin
+            rotate_offset <= loop_step ? loop_step_target[3:0] : pc_sequential[3:0];
         end
     end
 
