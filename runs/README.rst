@@ -1,0 +1,55 @@
+Runs
+====
+
+Every run below was made on this machine with the committed scripts. Slack is setup at SS in ``func`` with 5% derates and 35 ps of uncertainty, ideal clocks and placement parasitics unless the record says otherwise. Hold is with an ideal clock. Overflow and DRC counts need routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS SS / FF (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 01-sizing (LIVE_STREAMS 4, 6, 8)
+     - b6e1f33
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,348 / 11,126 / 12,008
+   * - 02-first-placement
+     - b6e1f33
+     - placement, no timing repair
+     - -721.3
+     - -127,288
+     - -8.7 / -11.1
+     - n/a
+     - n/a
+     - 10,348 (synthesis)
+   * - 03-window-quick-placement
+     - f48549b
+     - quick placement, no timing repair
+     - -1326.6
+     - -1,348,383
+     - -10.5 / -11.7
+     - n/a
+     - n/a
+     - 10,606 (synthesis)
+   * - 04-timing-driven-placement
+     - f48549b
+     - placement, no timing repair
+     - -989.5
+     - -1,126,580
+     - -10.3 / -11.6
+     - n/a
+     - n/a
+     - 10,606 (synthesis)
+
+The placed layout picture is ``layout.png``.

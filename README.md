@@ -8,7 +8,7 @@ It is one flat ASAP7 block with one clock `clk` at 850 MHz (1176 ps), 16 `fakera
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model and the testbench are complete and the bench passes. The flow runs through placement on the trial floorplan. Clock tree, routing, GDS and the whole sign-off run are not done yet, so most targets below are open. Open items, each with its figure, are listed in `signoff/pending`.
+The block is **not signed off**. The RTL, the reference model and the testbench are complete and the bench passes. The flow runs through placement on the trial floorplan, where setup misses by about 990 ps before timing repair (runs/04-timing-driven-placement.rst gives the paths and the planned RTL fixes). Clock tree, routing, GDS and the whole sign-off run are not done yet, so most targets below are open. Open items, each with its figure, are listed in `signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -16,13 +16,15 @@ The block is **not signed off**. The RTL, the reference model and the testbench 
 | fetch latency, every bank | at most 5 cycles | 4 | signoff bench, `+test=banks` |
 | fetch latency spread | 0 | 0 | signoff bench, `+test=banks` |
 | semaphore increment to dependent issue | at most 5 cycles | 5 (second waiter), 4 (first) | signoff bench, `+test=sem` |
-| setup at SS with 5% OCV, func | met | placed only: see runs/ | flow, `make place` |
+| setup at SS with 5% OCV, func | met | -989.5 ps WNS, placed, before timing repair | runs/04-timing-driven-placement.rst, commit f48549b |
 | hold at SS and FF | met | not measured (no clock tree yet) | |
 | IR drop per rail | at most 3% | not measured | |
-| SLVT share | at most 32% of cells | 14.3% at synthesis | runs/01-sizing.rst |
+| SLVT share | at most 32% of cells | 13.9% of placed cells, 14.3% at synthesis | `make vt-check` on the placed database; runs/01-sizing.rst |
 | signal routing M1 to M7 | M1 to M7 | flow setting, not yet routed | |
-| utilization | 52% of the free area at RTL freeze | trial outline, see runs/ | |
+| utilization | 52% of the free area at RTL freeze | trial outline 226 x 174 um core, not yet derived | |
 | aspect | about 1.3:1 | 1.30 (trial outline) | flow setting |
+| scan | 8 chains balanced within one flop | 8 chains of 1812 or 1813 flops, shift simulation passes | `make scan-check` on the placed database |
+| no unknown control output after reset | none | none in 400 cycles | `make xcheck` |
 
 ## Layout of the repository
 
