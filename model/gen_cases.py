@@ -618,7 +618,8 @@ def packets_case(live_streams):
 # LIVE STREAM LIMIT
 
 def live_streams_case(live_streams):
-    case = Case("live_streams", "stream loads and selects on both sides of the LIVE_STREAMS limit",
+    case = Case("live_streams", "stream loads and selects on both sides of the LIVE_STREAMS limit, and every "
+                "live stream stepping at each level and loading with and without a step",
                 live_streams, depends_on_live_streams=True)
     case.send(nop())
     for slot in range(4):
@@ -634,6 +635,30 @@ def live_streams_case(live_streams):
     walk = bundle(*[Field(tag(1, 5), 7, last_live) for _ in range(4)])
     last = bundle(*[Field(tag(1, 6), beyond, 7) for _ in range(4)], stop=True)
     case.run(Program(50 * 16, loads + [selects, Loop(1, 2, [Loop(0, 3, [walk])]), last]))
+
+    # Every live stream of every slot steps at each level, also at bundles
+    # without the slot, and the highest loads both with and without a step
+    for slot in range(4):
+        for stream in range(live_streams):
+            strides = [(stream + 1) * 0x10 + slot, -(stream + 1) * 0x300 - slot, (stream + 1) * 0x5000,
+                       -0x70001 - stream]
+            case.send(desc_write(slot, 10 + stream, (slot << 38) | (stream << 32) | 0x40000 * (stream + 1),
+                                 (slot << 8) | (stream << 4) | 5, strides))
+        case.send(desc_write(slot, 30, (slot << 36) | 0xABC000, 0x7F0 | slot, [0x111, -0x2222, 0x33333, 0x7FFFFF]))
+    below_last = last_live - 1
+    loads = [bundle(*[Field(tag(2, stream), stream, below_last, load=(stream, 10 + stream)) for _ in range(4)])
+             for stream in range(live_streams)]
+    top = bundle(mtx=Field(tag(2, 8), last_live, 0, load=(last_live, 30)), vec=Field(tag(2, 8), 0, last_live))
+    inner = bundle(dma0=Field(tag(2, 9), last_live, below_last))
+    middle_end = bundle(dma1=Field(tag(2, 10), last_live, 1),
+                        vec=Field(tag(2, 10), last_live, below_last, load=(last_live, 30)))
+    outer_end = bundle()
+    nest_end = bundle(mtx=Field(tag(2, 11), below_last, last_live))
+    uses = [bundle(*[Field(tag(2, 12), stream, (stream + 1) % live_streams) for _ in range(4)])
+            for stream in range(live_streams)]
+    uses[-1].stop = True
+    nest = Loop(3, 2, [Loop(2, 2, [top, Loop(1, 3, [Loop(0, 3, [inner]), middle_end]), outer_end]), nest_end])
+    case.run(Program(60 * 16 + 5, loads + [nest] + uses))
     return case
 
 
@@ -865,7 +890,7 @@ def random_case(name, seed, live_streams, programs=8):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
-    parser.add_argument("--live-streams", type=int, default=6, help="LIVE_STREAMS of the design")
+    parser.add_argument("--live-streams", type=int, default=4, help="LIVE_STREAMS of the design")
     parser.add_argument("--output", default=CASES_DIR)
     parser.add_argument("cases", nargs="*", help="cases to write (default all)")
     arguments = parser.parse_args()

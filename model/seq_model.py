@@ -125,7 +125,7 @@ class SlotField:
 
 
 class SequencerModel:
-    def __init__(self, live_streams=6, strict=True):
+    def __init__(self, live_streams=4, strict=True):
         if not 1 <= live_streams <= 8:
             raise ValueError("live_streams must be 1 to 8")
         self.live_streams = live_streams
@@ -541,7 +541,7 @@ def replay(case_dir, live_streams):
 def main():
     parser = argparse.ArgumentParser(description="Replay a case through the reference model.")
     parser.add_argument("cases", nargs="+", help="case folders under tests/cases")
-    parser.add_argument("--live-streams", type=int, default=6)
+    parser.add_argument("--live-streams", type=int, default=4)
     arguments = parser.parse_args()
     failed = 0
     for case_dir in arguments.cases:

@@ -14,7 +14,7 @@ TOP = (1 << 23) - 1
 BOTTOM = -(1 << 23)
 
 
-def fresh(live_streams=6, strict=True):
+def fresh(live_streams=4, strict=True):
     model = SequencerModel(live_streams, strict)
     model.send(nop())
     return model

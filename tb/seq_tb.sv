@@ -126,6 +126,7 @@ module seq_tb;
   logic [63:0]  expected_status_mask [$];
   logic [63:0]  loose_status [$];      // words whose place among the others is free
   logic [63:0]  loose_status_mask [$];
+  logic [63:0]  free_status [$];       // words whose place is free even among the loose ones
   logic [36:0]  engine_queue [4][0:ENGINE_DEPTH-1];  // {due edge, semaphore}
   int           engine_head [4] = '{0, 0, 0, 0};
   int           engine_tail [4] = '{0, 0, 0, 0};
@@ -272,6 +273,10 @@ module seq_tb;
     loose_status_mask.push_back(mask);
   endfunction
 
+  function automatic void expect_free(logic [63:0] word);
+    free_status.push_back(word);
+  endfunction
+
   function automatic void push_increment(int port, int unsigned due, logic [4:0] sem);
     if (engine_tail[port] - engine_head[port] >= ENGINE_DEPTH) begin
       fail("bench fault: engine increment queue full");
@@ -283,7 +288,7 @@ module seq_tb;
 
   function automatic bit expected_empty();
     for (int p = 0; p < 4; p++) if (uop_tail[p] != uop_head[p]) return 1'b0;
-    return expected_status.size() == 0 && loose_status.size() == 0;
+    return expected_status.size() == 0 && loose_status.size() == 0 && free_status.size() == 0;
   endfunction
 
   function automatic void check_uop(int p, logic [127:0] word);
@@ -311,6 +316,11 @@ module seq_tb;
       void'(loose_status_mask.pop_front());
       return;
     end
+    for (int i = 0; i < free_status.size(); i++)
+      if (word === free_status[i]) begin
+        free_status.delete(i);
+        return;
+      end
     if (poll_outstanding && word[63:60] == 4'h4 && word[15:8] == POLL_TAG) begin
       poll_outstanding = 1'b0;
       poll_reply = word;
@@ -599,6 +609,8 @@ module seq_tb;
         fail($sformatf("%s: %0d status words missing, next %h", what, expected_status.size(), expected_status[0]));
       if (loose_status.size() != 0)
         fail($sformatf("%s: %0d status words missing, next %h", what, loose_status.size(), loose_status[0]));
+      if (free_status.size() != 0)
+        fail($sformatf("%s: %0d status words missing, one is %h", what, free_status.size(), free_status[0]));
       flush_expected();
     end
   endtask
@@ -633,6 +645,7 @@ module seq_tb;
     expected_status_mask.delete();
     loose_status.delete();
     loose_status_mask.delete();
+    free_status.delete();
   endfunction
 
   function automatic void clear_records();
@@ -895,6 +908,92 @@ module seq_tb;
     end
   endtask
 
+  // DIRECTED: ALMOST-FULL THRESHOLD OF EACH SLOT QUEUE
+  // With one engine's ready held low, its slot takes 9 micro-ops: one in the output register and 8 in the queue,
+  // whose flag rises at 6 entries (2 free) while two more bundles are still on their way. Every bundle has every
+  // slot, so the other engines take exactly 9 micro-ops each before the front end holds.
+  task automatic test_slot_stall();
+    for (int held = 0; held < 4; held++) begin
+      int pc = 16 * (600 + 24 * held) + 5;
+      int first_pc = pc;
+      int last_pc = pc;
+      int bundles = 24;
+      logic [47:0] fields [4];
+      clear_records();
+      for (int b = 0; b < bundles; b++) begin
+        for (int s = 0; s < 4; s++) begin
+          logic [25:0] op = 26'h2000 + 26'(128 * held + 4 * b + s);
+          fields[s] = slot_field(0, 0, 0, 0, 0, 0, 0, op);
+          expect_uop(s, plain_uop(s, op));
+        end
+        last_pc = pc;
+        pc = put_bundle(pc, 4'hF, 1'(b == bundles - 1), 1'b0, fields[0], fields[1], fields[2], fields[3]);
+      end
+      store_program();
+      expect_status(done_word(14'(last_pc), bundles, 0, 0));
+      wait_sent();
+      ready_mode[held] = 2;
+      manual_ready[held] = 1'b0;
+      step(2);
+      send_start(14'(first_pc));
+      wait_sent();
+      step(80);
+      for (int s = 0; s < 4; s++)
+        if (take_count[s] != ((s == held) ? 0 : 9))
+          fail($sformatf("%s held: %0d %s micro-ops taken before the stall, expected %0d", channel_name(held),
+                         take_count[s], channel_name(s), (s == held) ? 0 : 9));
+      manual_ready[held] = 1'b1;
+      wait_expected(400, $sformatf("%s released", channel_name(held)));
+      ready_mode[held] = 0;
+      wait_idle();
+    end
+  endtask
+
+  // DIRECTED: LINE WINDOW AFTER A ONE-LINE LOOP
+  // A one-bundle body inside one line takes a line a cycle, and the fetch engine sends only one a cycle because the
+  // loop top is in the same quad, so the window holds a single line. As the loop completes, two lines arrive at once
+  // behind it. Straight-line code with random operation bits follows across four more lines.
+  task automatic test_line_window();
+    for (int variant = 0; variant < 8; variant++) begin
+      int line = 300 + 8 * variant;
+      int body_pc = 16 * line + variant % 4;
+      int trip = 10 + variant;
+      int executed;
+      int pc;
+      int last_pc = 0;
+      logic [25:0] ops [4];
+      logic [47:0] fields [4];
+      clear_records();
+      for (int s = 0; s < 4; s++) begin
+        ops[s] = 26'(test_random(1 << 26)) & ~26'h8000;
+        fields[s] = slot_field(0, 0, 0, 0, 0, 0, 0, ops[s]);
+      end
+      pc = put_bundle(body_pc, 4'hF, 1'b0, 1'b0, fields[0], fields[1], fields[2], fields[3]);
+      for (int i = 0; i < trip; i++)
+        for (int s = 0; s < 4; s++) expect_uop(s, plain_uop(s, ops[s]));
+      executed = trip;
+      while (last_pc < 16 * (line + 4)) begin
+        logic [3:0] mask = 4'(test_random(16));
+        for (int s = 0; s < 4; s++) begin
+          ops[s] = 26'(test_random(1 << 26)) & ~26'h8000;
+          fields[s] = slot_field(0, 0, 0, 0, 0, 0, 0, ops[s]);
+          if (mask[s]) expect_uop(s, plain_uop(s, ops[s]));
+        end
+        last_pc = pc;
+        pc = put_bundle(pc, mask, 1'(pc >= 16 * (line + 4)), 1'b0, fields[0], fields[1], fields[2], fields[3]);
+        executed = executed + 1;
+      end
+      store_program();
+      send_loop(0, 1'b1, 14'(body_pc), 14'(body_pc), 10'(line), 16'(trip));
+      expect_status(done_word(14'(last_pc), executed, 0, 0));
+      send_start(14'(body_pc));
+      wait_expected(400, $sformatf("one-line loop at line %0d and the code after it", line));
+      wait_idle();
+    end
+    send_loop(0, 1'b0, 0, 0, 0, 1);
+    wait_sent();
+  endtask
+
   // DIRECTED: SEMAPHORES
   int wake_max = 0;
 
@@ -1140,43 +1239,369 @@ module seq_tb;
       wait_idle();
       send_loop(0, 1'b0, 0, 0, 0, 1);
     end
+  endtask
 
-    // two slots on one semaphore: the older bundle first, then slot order within a bundle
-    for (int variant = 0; variant < 3; variant++) begin
-      int older = (variant == 0) ? 3 : (variant == 1) ? 0 : 1;
-      int younger = (variant == 0) ? 0 : (variant == 1) ? 3 : 2;
-      int sem = 10 + variant;
-      clear_records();
-      for (int k = 0; k < 4; k++) fields[k] = none;
-      fields[older] = slot_field(1, 5'(sem), 0, 0, 0, 0, 0, 26'h600 + 26'(4 * variant));
-      if (variant == 2) begin
-        fields[younger] = slot_field(1, 5'(sem), 0, 0, 0, 0, 0, 26'h601 + 26'(4 * variant));
-        pc = put_bundle(0, 4'(1 << older | 1 << younger), 1'b1, 1'b0, fields[0], fields[1], fields[2], fields[3]);
-        expect_status(done_word(0, 1, 0, 0));
-      end else begin
-        pc = put_bundle(0, 4'(1 << older), 1'b0, 1'b0, fields[0], fields[1], fields[2], fields[3]);
-        fields[older] = none;
-        fields[younger] = slot_field(1, 5'(sem), 0, 0, 0, 0, 0, 26'h601 + 26'(4 * variant));
-        void'(put_bundle(pc, 4'(1 << younger), 1'b1, 1'b0, fields[0], fields[1], fields[2], fields[3]));
-        expect_status(done_word(14'(pc), 2, 0, 0));
+  // DIRECTED: WAIT LIST SCENARIOS
+  // A scenario is a short program whose fields are absent, present without a wait, or waiting on a semaphore, and
+  // increments in groups. Increments of one group are a few edges apart, and groups are far enough apart for the
+  // lists to settle. The expected grants follow the wait rules cycle by cycle: the oldest entry of each slot is
+  // granted at most once a cycle on the count before that cycle's increments, and heads that wait on one semaphore
+  // are served oldest bundle first, then in slot order.
+  localparam int SCENARIO_BUNDLES = 12;
+  localparam int SCENARIO_INCREMENTS = 32;
+
+  int scenario_number = 0;
+  int scenario_length = 0;
+  bit scenario_present [SCENARIO_BUNDLES][4];
+  bit scenario_wait [SCENARIO_BUNDLES][4];
+  int scenario_sem [SCENARIO_BUNDLES][4];
+  int scenario_increments = 0;
+  int increment_group [SCENARIO_INCREMENTS];
+  int increment_offset [SCENARIO_INCREMENTS];  // edges after the group's first increment
+  int increment_sem [SCENARIO_INCREMENTS];
+  int scenario_taken [4];
+  int scenario_count [32];
+
+  function automatic void scenario_clear();
+    scenario_length = 0;
+    scenario_increments = 0;
+    for (int b = 0; b < SCENARIO_BUNDLES; b++)
+      for (int s = 0; s < 4; s++) begin
+        scenario_present[b][s] = 1'b0;
+        scenario_wait[b][s] = 1'b0;
+        scenario_sem[b][s] = 0;
       end
-      expect_uop(older, plain_uop(older, 26'h600 + 26'(4 * variant)));
-      expect_uop(younger, plain_uop(younger, 26'h601 + 26'(4 * variant)));
-      store_program();
-      send_start(0);
-      wait_sent();
-      step(40);
-      inject_increment(2, sem, 3);
-      step(30);
-      if (take_count[older] != 1 || take_count[younger] != 0)
-        fail($sformatf("one increment for %s and %s: %0d and %0d micro-ops taken, expected 1 and 0",
-                       channel_name(older), channel_name(younger), take_count[older], take_count[younger]));
-      inject_increment(1, sem, 3);
-      wait_expected(100, "second slot on one semaphore");
-      wait_idle();
+  endfunction
+
+  // A field without a wait still carries semaphore bits, which name sem.
+  function automatic void scenario_put(int b, int s, bit waits, int sem);
+    scenario_present[b][s] = 1'b1;
+    scenario_wait[b][s] = waits;
+    scenario_sem[b][s] = sem;
+    if (b >= scenario_length) scenario_length = b + 1;
+  endfunction
+
+  function automatic void scenario_increment(int group, int offset, int sem);
+    increment_group[scenario_increments] = group;
+    increment_offset[scenario_increments] = offset;
+    increment_sem[scenario_increments] = sem;
+    scenario_increments = scenario_increments + 1;
+  endfunction
+
+  // bundle of the k-th field of slot s, or -1
+  function automatic int scenario_entry(int s, int k);
+    int seen = 0;
+    for (int b = 0; b < scenario_length; b++) begin
+      if (!scenario_present[b][s]) continue;
+      if (seen == k) return b;
+      seen = seen + 1;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit scenario_older(int b, int s, int other_b, int other_s);
+    return other_b < b || (other_b == b && other_s < s);
+  endfunction
+
+  // One cycle of the wait rules on scenario_taken and scenario_count; returns the slots granted. A grant that
+  // passes an older entry of another slot on the same semaphore, not yet that slot's oldest, rests on an order that
+  // the rules leave free, so the scenario is at fault.
+  function automatic logic [3:0] scenario_cycle(string what);
+    int head [4];
+    int first [4];
+    logic [3:0] granted = '0;
+    for (int s = 0; s < 4; s++) begin
+      first[s] = scenario_taken[s];
+      head[s] = scenario_entry(s, first[s]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      int rank = 0;
+      if (head[s] < 0) continue;
+      if (!scenario_wait[head[s]][s]) begin
+        granted[s] = 1'b1;
+        continue;
+      end
+      for (int j = 0; j < 4; j++)
+        if (j != s && head[j] >= 0 && scenario_wait[head[j]][j] && scenario_sem[head[j]][j] == scenario_sem[head[s]][s]
+            && scenario_older(head[s], s, head[j], j))
+          rank = rank + 1;
+      granted[s] = scenario_count[scenario_sem[head[s]][s]] > rank;
     end
 
-    $display("FIGURE semaphore_wake_cycles %0d", wake_max);
+    for (int s = 0; s < 4; s++) begin
+      if (!granted[s]) continue;
+      scenario_taken[s] = scenario_taken[s] + 1;
+      if (!scenario_wait[head[s]][s]) continue;
+      scenario_count[scenario_sem[head[s]][s]] = scenario_count[scenario_sem[head[s]][s]] - 1;
+      for (int j = 0; j < 4; j++) begin
+        if (j == s) continue;
+        for (int k = first[j] + 1; scenario_entry(j, k) >= 0; k++) begin
+          int b = scenario_entry(j, k);
+          if (scenario_older(head[s], s, b, j) && scenario_wait[b][j] && scenario_sem[b][j] == scenario_sem[head[s]][s])
+            fail($sformatf("bench fault: %s relies on a free order between %s and %s", what, channel_name(s),
+                           channel_name(j)));
+        end
+      end
+    end
+    return granted;
+  endfunction
+
+  task automatic compare_scenario(string what, string after);
+    for (int s = 0; s < 4; s++)
+      if (take_count[s] != scenario_taken[s])
+        fail($sformatf("%s, %s: %0d %s micro-ops taken, expected %0d", what, after, take_count[s], channel_name(s),
+                       scenario_taken[s]));
+  endtask
+
+  task automatic run_scenario(string what);
+    int pc = 0;
+    int last_pc = 0;
+    int groups = 0;
+    bit used [32];
+    logic [47:0] fields [4];
+    logic [3:0] granted;
+
+    scenario_number = scenario_number + 1;
+    for (int i = 0; i < 32; i++) used[i] = 1'b0;
+    for (int i = 0; i < scenario_increments; i++) begin
+      used[increment_sem[i]] = 1'b1;
+      if (increment_group[i] >= groups) groups = increment_group[i] + 1;
+    end
+
+    // program, with every semaphore it names at zero
+    clear_records();
+    for (int b = 0; b < scenario_length; b++) begin
+      logic [3:0] mask = '0;
+      for (int s = 0; s < 4; s++) begin
+        logic [25:0] op = 26'h1000 + 26'(64 * scenario_number + 4 * b + s);
+        fields[s] = '0;
+        if (!scenario_present[b][s]) continue;
+        mask[s] = 1'b1;
+        if (scenario_wait[b][s]) used[scenario_sem[b][s]] = 1'b1;
+        fields[s] = slot_field(scenario_wait[b][s], 5'(scenario_sem[b][s]), 0, 0, 0, 0, 0, op);
+        expect_uop(s, plain_uop(s, op));
+      end
+      last_pc = pc;
+      pc = put_bundle(pc, mask, 1'(b == scenario_length - 1), 1'b0, fields[0], fields[1], fields[2], fields[3]);
+    end
+    store_program();
+    for (int i = 0; i < 32; i++) begin
+      scenario_count[i] = 0;
+      if (used[i]) send_sem(i, 0);
+    end
+    for (int s = 0; s < 4; s++) scenario_taken[s] = 0;
+    expect_status(done_word(14'(last_pc), scenario_length, 0, 0));
+    send_start(0);
+    wait_sent();
+    step(60);
+    do granted = scenario_cycle(what); while (granted != '0);
+    compare_scenario(what, "before any increment");
+
+    // increments, group by group
+    for (int g = 0; g < groups; g++) begin
+      int first_edge = edge_count + 3;
+      int last_offset = 0;
+      int arrived [32];
+      int head_since [4] = '{0, 0, 0, 0};
+      int wake_slot [$];
+      int wake_index [$];
+      int wake_increment [$];             // edge of the increment that releases the entry
+      for (int i = 0; i < 32; i++) arrived[i] = -10;
+      for (int i = 0; i < scenario_increments; i++) begin
+        if (increment_group[i] != g) continue;
+        inject_increment(i % 4, increment_sem[i], 3 + increment_offset[i]);
+        if (increment_offset[i] > last_offset) last_offset = increment_offset[i];
+      end
+
+      // Cycle d decides on the increments seen up to edge first_edge + d - 1. A waiting head that its increment
+      // releases at once is valid 4 edges after that increment.
+      for (int d = 1; d < 100; d++) begin
+        for (int i = 0; i < scenario_increments; i++)
+          if (increment_group[i] == g && increment_offset[i] == d - 1) begin
+            scenario_count[increment_sem[i]] = scenario_count[increment_sem[i]] + 1;
+            arrived[increment_sem[i]] = d - 1;
+          end
+        granted = scenario_cycle(what);
+        for (int s = 0; s < 4; s++) begin
+          int b;
+          if (!granted[s]) continue;
+          b = scenario_entry(s, scenario_taken[s] - 1);
+          if (scenario_wait[b][s] && arrived[scenario_sem[b][s]] == d - 1 && head_since[s] < d) begin
+            wake_slot.push_back(s);
+            wake_index.push_back(scenario_taken[s] - 1);
+            wake_increment.push_back(first_edge + d - 1);
+          end
+          head_since[s] = d + 1;
+        end
+        if (d > last_offset + 1 && granted == '0) break;
+      end
+
+      step(40 + last_offset);
+      compare_scenario(what, $sformatf("after increment group %0d", g));
+      for (int w = 0; w < wake_slot.size(); w++) begin
+        int s = wake_slot[w];
+        int wake;
+        if (valid_count[s] <= wake_index[w]) continue;
+        wake = valid_edge[s][wake_index[w]] - wake_increment[w];
+        if (wake > wake_max) wake_max = wake;
+        if (wake != 4)
+          fail($sformatf("%s, group %0d: %s micro-op %0d valid %0d cycles after its increment, expected 4", what, g,
+                         channel_name(s), wake_index[w], wake));
+      end
+    end
+
+    wait_expected(200, what);
+    wait_idle();
+  endtask
+
+  task automatic test_wait_lists();
+    // two slots on one semaphore, in two bundles and in one; the second grant finds the first slot's list empty
+    for (int older = 0; older < 4; older++)
+      for (int younger = 0; younger < 4; younger++) begin
+        if (older == younger) continue;
+        scenario_clear();
+        scenario_put(0, older, 1, 10);
+        scenario_put(1, younger, 1, 10);
+        scenario_increment(0, 0, 10);
+        scenario_increment(1, 0, 10);
+        run_scenario($sformatf("%s, then %s on one semaphore", channel_name(older), channel_name(younger)));
+      end
+    for (int first = 0; first < 4; first++)
+      for (int second = first + 1; second < 4; second++) begin
+        scenario_clear();
+        scenario_put(0, second, 1, 11);
+        scenario_put(0, first, 1, 11);
+        scenario_increment(0, 0, 11);
+        scenario_increment(1, 0, 11);
+        run_scenario($sformatf("%s and %s of one bundle on one semaphore", channel_name(first), channel_name(second)));
+      end
+
+    // An older head of another slot that names the semaphore but does not wait is no competitor. Its increment comes
+    // one edge after the one that brings that head forward, so both are heads in the cycle that takes the count.
+    for (int waiter = 0; waiter < 4; waiter++)
+      for (int other = 0; other < 4; other++) begin
+        if (waiter == other) continue;
+        scenario_clear();
+        scenario_put(0, other, 1, 12);
+        scenario_put(1, other, 0, 13);
+        scenario_put(2, waiter, 1, 13);
+        scenario_increment(0, 0, 12);
+        scenario_increment(0, 1, 13);
+        run_scenario($sformatf("%s behind a head of %s without a wait", channel_name(waiter), channel_name(other)));
+      end
+
+    // Entries deep in one list stay behind older entries of another list while that list's head leaves. Each list
+    // keeps its older entries behind a head of its own, and three runs for each pair move the deep entries through
+    // every place of the list's buffer.
+    for (int later = 0; later < 4; later++)
+      for (int earlier = 0; earlier < 4; earlier++) begin
+        if (later == earlier) continue;
+        for (int run = 0; run < 3; run++) begin
+          scenario_clear();
+          scenario_put(0, earlier, 1, 14);
+          scenario_put(0, later, 1, 15);
+          for (int k = 0; k < 4; k++) begin
+            scenario_put(1 + 2 * k, earlier, 1, 16);
+            scenario_put(2 + 2 * k, later, 1, 16);
+          end
+          scenario_increment(0, 0, 14);
+          scenario_increment(1, 0, 15);
+          for (int k = 0; k < 8; k++) scenario_increment(2 + k, 0, 16);
+          run_scenario($sformatf("%s entries behind %s entries that leave one by one, run %0d", channel_name(later),
+                                 channel_name(earlier), run));
+        end
+      end
+
+    // several waiting entries in every list, on one semaphore, one increment at a time
+    begin
+      int order [8][4] = '{'{0, 0, 1, 0}, '{0, 1, 0, 1}, '{1, 0, 0, 0}, '{0, 1, 1, 0},
+                           '{0, 0, 0, 1}, '{1, 0, 1, 0}, '{0, 1, 0, 0}, '{1, 0, 0, 1}};
+      int waits = 0;
+      scenario_clear();
+      for (int b = 0; b < 8; b++)
+        for (int s = 0; s < 4; s++)
+          if (order[b][s] != 0) begin
+            scenario_put(b, s, 1, 17);
+            waits = waits + 1;
+          end
+      for (int i = 0; i < waits; i++) scenario_increment(i, 0, 17);
+      run_scenario("oldest bundle first across lists of several entries");
+    end
+
+    // two semaphores and fields without waits mixed in every list
+    scenario_clear();
+    scenario_put(0, 0, 1, 18);
+    scenario_put(0, 3, 1, 19);
+    scenario_put(1, 2, 1, 18);
+    scenario_put(1, 1, 0, 18);
+    scenario_put(2, 1, 1, 19);
+    scenario_put(2, 2, 0, 19);
+    scenario_put(3, 3, 1, 18);
+    scenario_put(3, 0, 1, 19);
+    scenario_put(4, 2, 1, 19);
+    scenario_put(4, 1, 1, 18);
+    scenario_put(5, 0, 1, 18);
+    scenario_put(5, 3, 0, 18);
+    scenario_put(6, 3, 1, 18);
+    scenario_put(6, 2, 1, 18);
+    scenario_put(6, 1, 1, 19);
+    begin
+      int supplies [12] = '{18, 19, 18, 18, 19, 18, 19, 18, 19, 18, 18, 19};
+      for (int i = 0; i < 12; i++) scenario_increment(i, 0, supplies[i]);
+    end
+    run_scenario("two semaphores across lists of several entries");
+
+    // Each slot's own three semaphores, with entries that wait on each of them and entries that do not. Several
+    // counts are raised before their entries reach the head.
+    begin
+      int pattern [4][7] = '{'{0, -1, 1, 0, -1, 2, -1}, '{-1, 0, -2, 1, 0, -1, 2},
+                             '{-2, 1, 0, -1, 2, 0, -1}, '{0, -2, -1, 2, 1, -1, 0}};
+      int supplies [7] = '{1, 0, 2, 0, 1, 0, 2};
+      scenario_clear();
+      for (int s = 0; s < 4; s++)
+        for (int b = 0; b < 7; b++) begin
+          if (pattern[s][b] == -2) continue;
+          scenario_put(b, s, pattern[s][b] >= 0, 20 + 3 * s + ((pattern[s][b] >= 0) ? pattern[s][b] : b % 3));
+        end
+      for (int g = 0; g < 7; g++)
+        for (int s = 0; s < 4; s++) scenario_increment(g, s, 20 + 3 * s + supplies[(g + s) % 7]);
+      run_scenario("own semaphores of every slot in lists of several entries");
+    end
+  endtask
+
+  // DIRECTED: SEMAPHORE WRITES
+  // Every semaphore is written with a count of 2 and waited on three times, each slot on its own eight semaphores in
+  // program order. Each slot issues its 16 satisfied waits and stops at the third wait on its first semaphore, and
+  // one increment of every semaphore lets the rest through. A second round writes 1 and waits twice.
+  task automatic test_sem_writes();
+    for (int round = 0; round < 2; round++) begin
+      int count = 2 - round;
+      int bundles = 8 * (count + 1) + 1;
+      int pc = 0;
+      int last_pc = 0;
+      logic [47:0] fields [4];
+      clear_records();
+      for (int sem = 0; sem < 32; sem++) send_sem(sem, count);
+      for (int b = 0; b < bundles; b++) begin
+        for (int s = 0; s < 4; s++) begin
+          logic [25:0] op = 26'h3000 + 26'(256 * round + 4 * b + s);
+          int sem = 8 * s + ((b < 8 * count) ? b / count : b - 8 * count);
+          fields[s] = slot_field(1'(b < bundles - 1), 5'(sem), 0, 0, 0, 0, 0, op);
+          expect_uop(s, plain_uop(s, op));
+        end
+        last_pc = pc;
+        pc = put_bundle(pc, 4'hF, 1'(b == bundles - 1), 1'b0, fields[0], fields[1], fields[2], fields[3]);
+      end
+      store_program();
+      expect_status(done_word(14'(last_pc), bundles, 0, 0));
+      send_start(0);
+      wait_sent();
+      step(100);
+      for (int s = 0; s < 4; s++) expect_no_issue(s, 8 * count, $sformatf("counts of %0d written", count));
+      for (int sem = 0; sem < 32; sem++) inject_increment(sem % 4, sem, 3 + sem / 4);
+      wait_expected(300, $sformatf("waits after counts of %0d written", count));
+      wait_idle();
+    end
   endtask
 
   // DIRECTED: EVENT EVERY CYCLE WITH THE STATUS LINK HELD
@@ -1253,6 +1678,254 @@ module seq_tb;
                        executed));
     flush_expected();
     ready_mode[3] = 0;
+    wait_idle();
+    send_loop(0, 1'b0, 0, 0, 0, 1);
+    wait_sent();
+  endtask
+
+  // DIRECTED: STATUS WORDS IN EVERY QUEUE ENTRY
+  // With rtr_sts_ready low, seven words fit: the output register and the six entries outside the reserve. A round
+  // of seven words is five replies and two error words from malformed packets, and the rounds move both error
+  // words through every entry. Packets are spaced so that each word is written before the next packet arrives.
+  task automatic test_status_entries(int unsigned count);
+    ready_mode[4] = 2;
+    for (int round = 0; round < 8; round++) begin
+      manual_ready[4] = 1'b0;
+      wait_sent();
+      step(4);
+      clear_records();
+      for (int k = 0; k < 7; k++) begin
+        if (k == 1 || k == 4) begin
+          expect_status(error_word(8'h01));
+          push_flit({4'd9, 124'd0}, 1'b1, 1'b0);
+        end else begin
+          expect_status(reply_word(0, 1, 8'h80 + 8'(8 * round + k), count));
+          send_status_read(8'h80 + 8'(8 * round + k));
+        end
+        wait_sent();
+        step(12);
+      end
+      if (take_count[4] != 0) fail("status word taken while rtr_sts_ready was low");
+      manual_ready[4] = 1'b1;
+      wait_expected(200, $sformatf("status words held in the queue, round %0d", round));
+    end
+    ready_mode[4] = 0;
+    wait_idle();
+  endtask
+
+  // DIRECTED: BUNDLE EVENT, STATUS REPLY AND ERROR WORD IN ONE CYCLE
+  // A two-bundle loop posts an event every other cycle while bursts of a malformed packet, a NOP and a status read
+  // arrive back to back, so an error word and a reply can be ready in the cycle of a bundle event and the queue
+  // must write all three. Uneven spacing moves the three words through every entry. An error word during a program
+  // has no fixed place and replies keep only their own order, so both are matched apart from the events.
+  task automatic test_words_together();
+    int pc = 16 * 140 + 7;
+    int trip = 300;
+    clear_records();
+    void'(put_bundle(pc, 4'h4, 1'b0, 1'b1, 48'd0, 48'd0, slot_field(0, 0, 0, 0, 0, 0, 0, 26'h0E80), 48'd0));
+    void'(put_bundle(pc + 4, 4'h8, 1'b0, 1'b0, 48'd0, 48'd0, 48'd0, slot_field(0, 0, 0, 0, 0, 0, 0, 26'h0E81)));
+    void'(put_bundle(pc + 8, 4'h0, 1'b1, 1'b0, 48'd0, 48'd0, 48'd0, 48'd0));
+    store_program();
+    send_loop(0, 1'b1, 14'(pc), 14'(pc + 4), 10'((pc + 7) >> 4), 16'(trip));
+    for (int i = 0; i < trip; i++) begin
+      expect_uop(2, plain_uop(2, 26'h0E80));
+      expect_uop(3, plain_uop(3, 26'h0E81));
+      expect_status(event_word(14'(pc), 2 * i));
+    end
+    expect_status(done_word(14'(pc + 8), 2 * trip + 1, 0, 0));
+    wait_sent();
+    step(4);
+    send_start(14'(pc));
+    wait_takes(2, 20, 200, "event loop before the bursts");
+    for (int burst = 0; burst < 24; burst++) begin
+      push_flit({4'd10, 124'd0}, 1'b1, 1'b0);
+      send_nop();
+      send_status_read(8'h60 + 8'(burst));
+      expect_free(error_word(8'h01));
+      expect_loose(reply_word(1, 0, 8'h60 + 8'(burst), 0), REPLY_LOOSE_MASK);
+      wait_sent();
+      step(18 + burst % 7);
+    end
+    wait_expected(1000, "words written together");
+    wait_idle();
+    send_loop(0, 1'b0, 0, 0, 0, 1);
+    wait_sent();
+  endtask
+
+  // DIRECTED: PLACE OF A STATUS REPLY IN A STREAM OF BUNDLE EVENTS
+  // The reply goes after every word already written and before the word of any bundle that was not yet at the
+  // expander. The output register and the queue hold 9 words and a bundle or two can be at the expander while the
+  // read is decoded, so at most 12 words may come between the read's flit and its reply. Each reply written beside
+  // an event leaves one more word in the queue, because the link takes one word a cycle.
+  task automatic test_reply_order();
+    int pc = 16 * 150 + 2;
+    int trip = 2000;
+    clear_records();
+    void'(put_bundle(pc, 4'h1, 1'b0, 1'b1, slot_field(0, 0, 0, 0, 0, 0, 0, 26'h0E90), 48'd0, 48'd0, 48'd0));
+    void'(put_bundle(pc + 4, 4'h0, 1'b1, 1'b0, 48'd0, 48'd0, 48'd0, 48'd0));
+    store_program();
+    send_loop(0, 1'b1, 14'(pc), 14'(pc), 10'(pc >> 4), 16'(trip));
+    for (int i = 0; i < trip; i++) begin
+      expect_uop(0, plain_uop(0, 26'h0E90));
+      expect_status(event_word(14'(pc), i));
+    end
+    expect_status(done_word(14'(pc + 4), trip + 1, 0, 0));
+    wait_sent();
+    step(4);
+    send_start(14'(pc));
+    wait_takes(0, 40, 200, "event loop before the reads");
+    for (int read = 0; read < 8; read++) begin
+      int taken_before;
+      int replies = replies_seen;
+      int waited = 0;
+      int held = 0;
+      step(20);
+      expect_loose(reply_word(1, 0, 8'h70 + 8'(read), 0), REPLY_LOOSE_MASK);
+      send_status_read(8'h70 + 8'(read));
+      wait_sent();
+      taken_before = take_count[4];
+      while (replies_seen == replies && waited < 3000) begin
+        step();
+        waited = waited + 1;
+        if (!cfg_ready_now) held = held + 1;
+      end
+      $display("status read %0d: %0d words between the read and its reply, rtr_cfg_ready low %0d cycles", read,
+               take_count[4] - taken_before - 1, held);
+      if (take_count[4] - taken_before - 1 > 12)
+        fail($sformatf("status read %0d: %0d words between the read and its reply, at most 12 expected", read,
+                       take_count[4] - taken_before - 1));
+    end
+    wait_expected(3000, "reply order among bundle events");
+    wait_idle();
+    send_loop(0, 1'b0, 0, 0, 0, 1);
+    wait_sent();
+  endtask
+
+  // DIRECTED: STATUS READ WHILE BUNDLE EVENTS ARE PENDING
+  // Three event bundles post their words while rtr_sts_ready is low. Then dma0 waits on a semaphore and its queue
+  // holds the front end, with only bundles without events near the expander, so the reply has one place: after the
+  // three events and before the events of the bundles behind the wait.
+  task automatic test_pending_reply();
+    int pc = 16 * 110 + 3;
+    int first_pc = pc;
+    int last_pc = pc;
+    int bundles = 24;
+    logic [47:0] none = '0;
+    logic [47:0] fields [4];
+    send_sem(27, 0);
+    clear_records();
+    for (int b = 0; b < bundles; b++) begin
+      logic [3:0] mask;
+      logic [25:0] op = 26'h0E00 + 26'(b);
+      bit event_bit = (b < 3) || (b >= 20 && b < 23);
+      int slot = (b < 3) ? 1 : (b < 20) ? 0 : (b < 23) ? 2 : 3;
+      for (int s = 0; s < 4; s++) fields[s] = none;
+      fields[slot] = slot_field(1'(b == 3), 27, 0, 0, 0, 0, 0, op);
+      mask = 4'(1 << slot);
+      expect_uop(slot, plain_uop(slot, op));
+      if (b == 3) expect_status_masked(reply_word(1, 0, 8'h5A, 0), 64'hFFFF_0000_0000_FFFF);
+      if (event_bit) expect_status(event_word(14'(pc), b));
+      last_pc = pc;
+      pc = put_bundle(pc, mask, 1'(b == bundles - 1), event_bit, fields[0], fields[1], fields[2], fields[3]);
+    end
+    expect_status(done_word(14'(last_pc), bundles, 0, 0));
+    store_program();
+    wait_sent();
+    ready_mode[4] = 2;
+    manual_ready[4] = 1'b0;
+    step(2);
+    send_start(14'(first_pc));
+    wait_sent();
+    step(60);
+    send_status_read(8'h5A);
+    wait_sent();
+    step(20);
+    inject_increment(1, 27, 3);
+    step(60);
+    if (take_count[4] != 0) fail("status word taken while rtr_sts_ready was low");
+    manual_ready[4] = 1'b1;
+    wait_expected(300, "status read among pending bundle events");
+    ready_mode[4] = 0;
+    wait_idle();
+  endtask
+
+  // DIRECTED: STOP BEFORE THE FIRST BUNDLE, STOP IN A ONE-BUNDLE LOOP, AND A RESTART
+  // Every field selects stream 7, which is at or above LIVE_STREAMS or never loaded in this run, so every address
+  // is zero whatever the streams hold. The body crosses a line, so the loop takes two lines a cycle.
+  task automatic test_stop_restart();
+    int body_pc = 16 * 90 + 10;
+    int stop_pc;
+    int trip = 300;
+    int executed;
+    logic [25:0] ops [4];
+    logic [47:0] fields [4];
+    logic [47:0] last_fields [4];
+    for (int s = 0; s < 4; s++) begin
+      ops[s] = 26'h0F00 + 26'(s);
+      fields[s] = slot_field(0, 0, 7, 7, 0, 0, 0, ops[s]);
+      last_fields[s] = slot_field(0, 0, 7, 7, 0, 0, 0, ops[s] + 26'h10);
+    end
+    stop_pc = put_bundle(body_pc, 4'hF, 1'b0, 1'b0, fields[0], fields[1], fields[2], fields[3]);
+    void'(put_bundle(stop_pc, 4'hF, 1'b1, 1'b0, last_fields[0], last_fields[1], last_fields[2], last_fields[3]));
+    store_program();
+    send_loop(0, 1'b1, 14'(body_pc), 14'(body_pc), 10'((body_pc + 12) >> 4), 16'(trip));
+    wait_sent();
+    step(4);
+
+    // STOP right behind START reaches the aligner before the first bundle
+    clear_records();
+    expect_status(done_word(0, 0, 1, 0));
+    send_start(14'(body_pc));
+    push_flit({4'd6, 124'd0}, 1'b1, 1'b0);
+    wait_expected(200, "STOP before the first bundle");
+    wait_quiet(32);
+    for (int s = 0; s < 4; s++) expect_no_issue(s, 0, "STOP before the first bundle");
+    wait_idle();
+
+    // STOP inside the loop
+    clear_records();
+    for (int i = 0; i < trip; i++)
+      for (int s = 0; s < 4; s++) expect_uop(s, plain_uop(s, ops[s]));
+    expect_status_masked(done_word(14'(body_pc), 0, 1, 0), 64'hFFFF_0000_0000_FFFF);
+    send_start(14'(body_pc));
+    wait_takes(0, 60, 200, "loop before STOP");
+    push_flit({4'd6, 124'd0}, 1'b1, 1'b0);
+    while (expected_status.size() != 0) step();
+    executed = last_status[47:16];
+    wait_quiet(32);
+    $display("STOP in a one-bundle loop: %0d bundles executed", executed);
+    if (executed < 60 || executed >= trip) fail($sformatf("STOP in a one-bundle loop: %0d bundles executed", executed));
+    for (int s = 0; s < 4; s++) begin
+      if (take_count[s] != executed)
+        fail($sformatf("STOP in a one-bundle loop: %0d %s micro-ops for %0d bundles executed", take_count[s],
+                       channel_name(s), executed));
+      if (take_count[s] != 0 && take_edge[s][0] != start_edge + 11)
+        fail($sformatf("first loop: %s micro-op taken %0d edges after START, expected 11", channel_name(s),
+                       take_edge[s][0] - start_edge));
+    end
+    flush_expected();
+    wait_idle();
+
+    // START of the same loop without new loop registers runs as a fresh program, one bundle a cycle
+    clear_records();
+    for (int i = 0; i < trip; i++)
+      for (int s = 0; s < 4; s++) expect_uop(s, plain_uop(s, ops[s]));
+    for (int s = 0; s < 4; s++) expect_uop(s, plain_uop(s, ops[s] + 26'h10));
+    expect_status(done_word(14'(stop_pc), trip + 1, 0, 0));
+    send_start(14'(body_pc));
+    wait_expected(1000, "loop restarted after a STOP");
+    for (int s = 0; s < 4; s++) begin
+      if (take_count[s] == 0) continue;
+      if (take_edge[s][0] != start_edge + 11)
+        fail($sformatf("restarted loop: %s micro-op taken %0d edges after START, expected 11", channel_name(s),
+                       take_edge[s][0] - start_edge));
+      for (int i = 1; i < take_count[s] && i < RECORDS; i++)
+        if (take_edge[s][i] != take_edge[s][i - 1] + 1) begin
+          fail($sformatf("restarted loop: %s micro-op %0d taken %0d cycles after the previous one", channel_name(s), i,
+                         take_edge[s][i] - take_edge[s][i - 1]));
+          break;
+        end
+    end
     wait_idle();
     send_loop(0, 1'b0, 0, 0, 0, 1);
     wait_sent();
@@ -1498,12 +2171,17 @@ module seq_tb;
         junk_inputs = 1'b1;
         power_up_reset();
         test_banks();
+        test_slot_stall();
+        test_line_window();
       end
       "sem": begin
         use_steady();
         junk_inputs = 1'b1;
         power_up_reset();
         test_semaphores();
+        test_wait_lists();
+        test_sem_writes();
+        $display("FIGURE semaphore_wake_cycles %0d", wake_max);
       end
       "stalls": begin
         if (case_name == "") case_name = "rand1";
@@ -1529,8 +2207,17 @@ module seq_tb;
         apply_reset(4, 1'b0, 1'b1, 1'b0);
         use_steady();
         test_held_reads();
+        test_status_entries(0);
         test_event_loop(40, 120, 3);
+        test_pending_reply();
+        test_words_together();
+        test_stop_restart();
         test_stop_packet();
+      end
+      "reply_order": begin
+        use_steady();
+        power_up_reset();
+        test_reply_order();
       end
       "reset": begin
         use_steady();
