@@ -164,7 +164,7 @@ Issue and stalls
 
 A ready drop holds only its own slot's output register and queue. Each slot queue raises a registered almost-full flag while its free entries are 2 or fewer, and the status queue raises a fifth flag by the same rule. Each front-end unit (aligner, loop stack, expander and the four address units) registers its own copy of the OR of the five flags, so no single net fans out to all of them. While the copy is high, stages A, X and U hold together. The fetch engine runs on until the line queue's credit ends.
 
-The threshold of 2 comes from the stall latency. Occupancy seen after edge e sets the flag at edge e+1, and the unit copies at edge e+2, so stage U can still write the queue at edges e+1 and e+2 and holds from edge e+3. Two free entries therefore cover every bundle in flight. The status queue counts the same way, since a bundle posts its word as it leaves X. Its last 2 entries are kept for bundles: a status reply or an error word is written only while more than 2 entries are free, and ``seq_cfg`` holds ``rtr_cfg_ready`` low while a reply waits.
+The threshold of 2 comes from the stall latency. Occupancy seen after edge e sets the flag at edge e+1, and the unit copies at edge e+2, so stage U can still write the queue at edges e+1 and e+2 and holds from edge e+3. Two free entries therefore cover every bundle in flight. The status queue counts the same way, since a bundle posts its word as it leaves X. Its last 2 entries are kept for bundles: a status reply or an error word is written only while more than 2 entries are free, and ``seq_cfg`` holds ``rtr_cfg_ready`` low while a reply waits. While a reply or an error word waits, the status flag also rises at 3 free entries. Without that, a steady bundle event every cycle can hold the queue at exactly 3 free entries, below the flag, and the reply would wait until the program ends.
 
 Each slot queue has 8 entries, so 6 can fill before the flag rises, which covers several waiting micro-ops and short ready drops without a stall.
 

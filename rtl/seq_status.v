@@ -48,6 +48,11 @@ module seq_status (
     wire [3:0] after_reply = after_post + {3'd0, reply_taken};
     wire       error_write = (errors != 5'd0) & (after_reply <= 4'd5);
 
+    // A waiting reply or error word raises the flag one entry early. Under a
+    // steady event a cycle the count can otherwise sit at 5, below the flag,
+    // and the word would wait for the end of the program.
+    wire       word_waits  = (reply_valid & ~reply_taken) | ((errors != 5'd0) & ~error_write);
+
     // WORDS IN WRITE ORDER
     wire [63:0] reply_word  = {4'd4, 12'd0, reply_count, reply_tag, 6'd0, reply_idle, reply_running};
     wire [63:0] error_word  = {4'd3, 55'd0, errors};
@@ -95,7 +100,7 @@ module seq_status (
             count     <= count + {2'd0, writes} - {3'd0, load};
             errors    <= (errors & {5{~error_write}})
                        | {err_line_order, err_end_line, err_sem_overflow, err_busy, err_malformed};
-            flag_sts  <= (count >= 4'd6);
+            flag_sts  <= (count >= 4'd6) | (word_waits & (count >= 4'd5));
         end
     end
 

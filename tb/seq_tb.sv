@@ -2195,6 +2195,9 @@ module seq_tb;
         apply_reset(4, 1'b0, 1'b1, 1'b0);
         use_drops(8, 6, 5, 40, 0, 1, 0, 1);
         test_event_loop(60, 150, 4);
+        apply_reset(4, 1'b0, 1'b1, 1'b0);
+        use_steady();
+        test_reply_order();
       end
       "packets": begin
         use_drops(4, 4, 0, 1, 4, 4, 0, 1);
@@ -2213,11 +2216,6 @@ module seq_tb;
         test_words_together();
         test_stop_restart();
         test_stop_packet();
-      end
-      "reply_order": begin
-        use_steady();
-        power_up_reset();
-        test_reply_order();
       end
       "reset": begin
         use_steady();
