@@ -135,7 +135,7 @@ The aligner holds the two oldest lines of the queue. Each cycle it takes the hea
 - a bundle that iterates a level pops every line it touches (1 or 2), since the next lines in the queue are the loop top's;
 - otherwise it pops the head line when the next PC lies in the next line, and nothing else.
 
-This next-PC loop (a 16:1 select of the 4-bit mask, a popcount, a 14-bit add, four 14-bit compares, the priority and the PC select) is the block's one single-cycle recurrence. The two oldest lines are a window of registers in front of a 10-entry backing store, so the header select and the rotate read registers only. The lines that may refill the window are chosen before the pop is known, from the backing store by its own early pointer or straight from the crossbar when the store is empty, and the pop count closes the loop through a 3:1 select at the window's inputs. The 208-bit rotate of the bundle is outside it. A bundle is taken only when every line that it touches is in the window, so a short queue gives bubbles, never wrong bundles.
+This next-PC loop (a 16:1 select of the 4-bit mask, a popcount, a 14-bit add, four 14-bit compares, the priority and the PC select) is the block's one single-cycle recurrence. The two oldest lines are a window of registers in front of a 10-entry backing store. The lines that may refill the window are chosen before the pop is known, from the backing store by its own early pointer or straight from the crossbar when the store is empty. Only the fields that the next decision reads (the low 5 bits of every parcel, the line number and the valid bit, 90 bits a line) take the pop in its own cycle, through a 3:1 select at their inputs, which closes the loop. The rest of each line is kept one cycle behind with its refill candidates, and the current lines are formed from them by registered copies of the pop, each driving a group of 44 bits, before the rotate. The 208-bit rotate of the bundle is outside it. A bundle is taken only when every line that it touches is in the window, so a short queue gives bubbles, never wrong bundles.
 
 Each queue entry carries its line number. The aligner compares the head's number with ``PC[13:4]`` (and the second line's with the next line when a bundle crosses). A mismatch sets error bit 4 and stops the program as a STOP packet does, with bit 49 in the done word. The aligner also sets error bit 3 when a level's end bundle does not end in its end line.
 

@@ -25,16 +25,19 @@ module seq_lineq (
 
     localparam WIDTH = 266;     // line number and data
     localparam DEPTH = 10;      // backing store entries
+    localparam FIELDS = 90;     // line number and the 16 header fields
+    localparam REST = 176;      // parcel bits outside the header fields
+    localparam GROUPS = 8;      // two parcels of each line a group
 
     reg                   rst_q;
 
-    // WINDOW
+    // WINDOW FIELDS
     reg                   head_held;
     reg                   second_held;
     reg                   head_present;     // aligner copy of head_held
     reg                   second_present;   // aligner copy of second_held
-    reg  [WIDTH-1:0]      head;
-    reg  [WIDTH-1:0]      second;
+    reg  [FIELDS-1:0]     head_fields;
+    reg  [FIELDS-1:0]     second_fields;
 
     // BACKING STORE
     reg  [DEPTH*WIDTH-1:0] entry;
@@ -44,10 +47,8 @@ module seq_lineq (
 
     assign head_valid = head_present;
     assign second_valid = second_present;
-    assign head_number = head[265:256];
-    assign head_data = head[255:0];
-    assign second_number = second[265:256];
-    assign second_data = second[255:0];
+    assign head_number = head_fields[89:80];
+    assign second_number = second_fields[89:80];
 
     // WRITES
     // Every incoming line takes the next backing entry, also one that goes straight into the window, where the read pointer then steps over it.
@@ -93,23 +94,94 @@ module seq_lineq (
                                 : stored_one ? {line0_number, line0_data}
                                 : {line1_number, line1_data};
 
-    // WINDOW CANDIDATES
-    // Each window register has one candidate for each pop count, formed from registers and the crossbar alone.
-    // The pop arrives late from the aligner and only picks among the three.
-    wire [WIDTH-1:0]      head_pop0 = head_held ? head : next0;
-    wire [WIDTH-1:0]      head_pop1 = second_held ? second : next0;
-    wire [WIDTH-1:0]      second_pop0 = second_held ? second : head_held ? next0 : next1;
-    wire [WIDTH-1:0]      second_pop1 = second_held ? next0 : next1;
+    // SPLIT INTO FIELDS AND REST
+    // Bits [4:0] of every parcel may be a header, so all 16 are kept as fields.
+    wire [FIELDS-1:0]     next0_fields;
+    wire [FIELDS-1:0]     next1_fields;
+    wire [REST-1:0]       next0_rest;
+    wire [REST-1:0]       next1_rest;
+    wire [REST-1:0]       head_rest_now;
+    wire [REST-1:0]       second_rest_now;
 
-    // Each select is a kept gate of its own, so it is buffered once to the window while the pointers and valid bits take the pop ahead of that tree.
+    assign next0_fields[89:80] = next0[265:256];
+    assign next1_fields[89:80] = next1[265:256];
+
+    genvar k;
+    generate
+        for (k = 0; k < 16; k = k + 1) begin : parcel
+            assign next0_fields[5*k +: 5] = next0[16*k +: 5];
+            assign next1_fields[5*k +: 5] = next1[16*k +: 5];
+            assign next0_rest[11*k +: 11] = next0[16*k+5 +: 11];
+            assign next1_rest[11*k +: 11] = next1[16*k+5 +: 11];
+            assign head_data[16*k +: 16] = {head_rest_now[11*k +: 11], head_fields[5*k +: 5]};
+            assign second_data[16*k +: 16] = {second_rest_now[11*k +: 11], second_fields[5*k +: 5]};
+        end
+    endgenerate
+
+    // FIELD CANDIDATES
+    // Each field register has one candidate for each pop count, formed from registers and the crossbar alone.
+    // The pop arrives late from the aligner and only picks among the three.
+    wire [FIELDS-1:0]     head_pop0 = head_held ? head_fields : next0_fields;
+    wire [FIELDS-1:0]     head_pop1 = second_held ? second_fields : next0_fields;
+    wire [FIELDS-1:0]     second_pop0 = second_held ? second_fields : head_held ? next0_fields : next1_fields;
+    wire [FIELDS-1:0]     second_pop1 = second_held ? next0_fields : next1_fields;
+
+    // Each select is a kept gate of its own, so it is buffered once to the fields while the pointers and valid bits take the pop ahead of that tree.
     (* keep *) wire       pop_none = ~pop[1] & ~pop[0];
     (* keep *) wire       pop_one = ~pop[1] & pop[0];
     (* keep *) wire       pop_two = pop[1] & ~pop[0];
 
     always @(posedge clk) begin
-        head <= ({WIDTH{pop_none}} & head_pop0) | ({WIDTH{pop_one}} & head_pop1) | ({WIDTH{pop_two}} & next0);
-        second <= ({WIDTH{pop_none}} & second_pop0) | ({WIDTH{pop_one}} & second_pop1) | ({WIDTH{pop_two}} & next1);
+        head_fields <= ({FIELDS{pop_none}} & head_pop0) | ({FIELDS{pop_one}} & head_pop1) | ({FIELDS{pop_two}} & next0_fields);
+        second_fields <= ({FIELDS{pop_none}} & second_pop0) | ({FIELDS{pop_one}} & second_pop1) | ({FIELDS{pop_two}} & next1_fields);
     end
+
+    // LAGGING DATA WINDOW
+    // The next-PC decision reads only the fields, so the rest of the two lines takes the pop one cycle late and the pop loads 16 flops here instead of 352 selects.
+    // The rest registers hold the previous cycle's lines and their refill candidates, and the current lines are formed from them by the registered pop and held bits with the same select as the fields.
+    // Each group of two parcels (44 bits) has its own kept copy of the pop and held bits, in a block of its own because synthesis merges equal flops of one block.
+    reg  [REST-1:0]       head_rest;
+    reg  [REST-1:0]       second_rest;
+    reg  [REST-1:0]       next0_rest_q;
+    reg  [REST-1:0]       next1_rest_q;
+    reg  [2*GROUPS-1:0]   pop_q;            // 2 bits a group
+    reg  [GROUPS-1:0]     head_held_q;
+    reg  [GROUPS-1:0]     second_held_q;
+
+    genvar g;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : copy
+            (* keep *)
+            always @(posedge clk) begin
+                pop_q[2*g +: 2] <= pop;
+                head_held_q[g] <= head_held;
+                second_held_q[g] <= second_held;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        head_rest <= head_rest_now;
+        second_rest <= second_rest_now;
+        next0_rest_q <= next0_rest;
+        next1_rest_q <= next1_rest;
+    end
+
+    genvar b;
+    generate
+        for (b = 0; b < REST; b = b + 1) begin : rest
+            localparam G = b / 22;
+            wire       late_none = ~pop_q[2*G+1] & ~pop_q[2*G];
+            wire       late_one = ~pop_q[2*G+1] & pop_q[2*G];
+            wire       late_two = pop_q[2*G+1] & ~pop_q[2*G];
+            wire       head_pop0_rest = head_held_q[G] ? head_rest[b] : next0_rest_q[b];
+            wire       head_pop1_rest = second_held_q[G] ? second_rest[b] : next0_rest_q[b];
+            wire       second_pop0_rest = second_held_q[G] ? second_rest[b] : head_held_q[G] ? next0_rest_q[b] : next1_rest_q[b];
+            wire       second_pop1_rest = second_held_q[G] ? next0_rest_q[b] : next1_rest_q[b];
+            assign head_rest_now[b] = (late_none & head_pop0_rest) | (late_one & head_pop1_rest) | (late_two & next0_rest_q[b]);
+            assign second_rest_now[b] = (late_none & second_pop0_rest) | (late_one & second_pop1_rest) | (late_two & next1_rest_q[b]);
+        end
+    endgenerate
 
     // FILL FOR EACH POP COUNT
     // kept is the number of window lines left after the pop, and taken the number moved in behind them.
