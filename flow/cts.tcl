@@ -60,7 +60,9 @@ proc free_leaves {port_net} {
 
 set leaves [free_leaves $clock_net]
 foreach iterm $macro_clocks {
-  lassign [[$iterm getInst] getLocation] x y
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves {
     lassign $leaf leaf_x leaf_y net
     list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net

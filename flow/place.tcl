@@ -3,8 +3,15 @@ load_stage 3_1_global_place
 read_constraints func
 
 # REPAIR
+# Every port gets a buffer of its own, the scan ports too now that the
+# chains are stitched. repair_design strings the loads of wide selects along
+# chains of slew buffers, about 1 ns on the line queue's window, and
+# repair_timing takes them apart again. What fails after it is the RTL's own
+# depth.
+buffer_ports
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -repair_tns 100
 global_connect
 
 # LEGALIZATION
