@@ -215,7 +215,7 @@ The block is flat. The outline is rectangular at about 1.3:1, and the starting u
    * - core
      - about 39,400, so about 226 x 174 um
 
-The trial outline comes from this estimate. RTL freeze replaces it with the measured cell area of the scan-inserted netlist.
+The trial outline came from this estimate. Placed at it, the scan-inserted netlist of commit 86256d7 filled 73.5% of the 15,550 um2 left free, about 11,430 um2 of cells, so the outline was resized to that measured area: 11,430 / 0.52 = 21,980 um2 free, plus the 23,815 um2 of macros, halos and keep-out, is a core of about 45,800 um2, which at 1.3:1 is 244.0 x 187.7 um (4,519 sites by 695 rows, 45,791 um2). The CI placement of that commit then reads 51.5% of 22,211 um2 free. RTL freeze repeats this derivation on the frozen netlist.
 
 Regions follow the data flow:
 

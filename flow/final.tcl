@@ -6,7 +6,7 @@ read_constraints func
 # FILL
 filler_placement [lmap flavor $vt_flavors { string cat FILLER*_ASAP7_75t_$flavor }]
 global_connect
-check_supplies
+check_supplies 1
 
 # VIEWS
 write_verilog $build_dir/6_final.v

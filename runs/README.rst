@@ -52,4 +52,14 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - n/a
      - 10,606 (synthesis)
 
-The placed layout picture is ``layout.png``.
+   * - 05-outline (CI placement)
+     - 86256d7
+     - quick placement, floorplan check
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - 10,645 (synthesis), 51.5% of the free area
+
+The placed layout picture is ``layout.png``, from run 04 at the trial outline.

@@ -6,5 +6,5 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 40
 
-# Hold margin for the fast corner, in ps.
+# Hold margin in ps that the repair leaves at each corner.
 set hold_margin 15

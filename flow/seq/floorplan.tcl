@@ -1,8 +1,9 @@
 # OUTLINE
-# Core of the trial floorplan in um, a whole number of sites wide and rows
-# high. CORE_WIDTH and CORE_HEIGHT override it for sizing runs.
-set core_width 226.044
-set core_height 174.15
+# Core in um, a whole number of sites wide and rows high, sized so that the
+# placed scan netlist fills 52% of the area that macros, halos and the
+# keep-out leave. CORE_WIDTH and CORE_HEIGHT override it for sizing runs.
+set core_width 244.026
+set core_height 187.65
 if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
   set core_width $::env(CORE_WIDTH)
   set core_height $::env(CORE_HEIGHT)

@@ -8,7 +8,7 @@ It is one flat ASAP7 block with one clock `clk` at 850 MHz (1176 ps), 16 `fakera
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model and the testbench are complete and the bench passes. The flow runs through placement on the trial floorplan, where setup misses by about 990 ps before timing repair (runs/04-timing-driven-placement.rst gives the paths and the planned RTL fixes). Clock tree, routing, GDS and the whole sign-off run are not done yet, so most targets below are open. Open items, each with its figure, are listed in `signoff/pending`.
+The block is **not signed off**. The RTL, the reference model and the testbench are complete and the bench passes. The flow runs through placement. On the trial floorplan setup missed by about 990 ps before timing repair (runs/04-timing-driven-placement.rst gives the paths and the planned RTL fixes). Clock tree, routing, GDS and the whole sign-off run are not done yet, so most targets below are open. Open items, each with its figure, are listed in `signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -21,8 +21,8 @@ The block is **not signed off**. The RTL, the reference model and the testbench 
 | IR drop per rail | at most 3% | not measured | |
 | SLVT share | at most 32% of cells | 13.9% of placed cells, 14.3% at synthesis | `make vt-check` on the placed database; runs/01-sizing.rst |
 | signal routing M1 to M7 | M1 to M7 | flow setting, not yet routed | |
-| utilization | 52% of the free area at RTL freeze | trial outline 226 x 174 um core, not yet derived | |
-| aspect | about 1.3:1 | 1.30 (trial outline) | flow setting |
+| utilization | 52% of the free area | 51.5% of 22,211 um2 (core 244.0 x 187.7 um, from the measured scan netlist; RTL not frozen) | floorplan check in CI, quick placement |
+| aspect | about 1.3:1 | 1.30 | floorplan check |
 | scan | 8 chains balanced within one flop | 8 chains of 1812 or 1813 flops, shift simulation passes | `make scan-check` on the placed database |
 | no unknown control output after reset | none | none in 400 cycles | `make xcheck` |
 
