@@ -18,9 +18,10 @@ detailed_placement
 global_connect
 check_placement -verbose
 global_route -end_incremental
+save_stage 5_1_global_route
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $report_dir/5_route.drc.rpt -droute_end_iter 64 -verbose 1
+# The layers are the ones set for global routing.
+detailed_route -output_drc $report_dir/5_route.drc.rpt -droute_end_iter 64 -verbose 1
 
 save_stage 5_route

@@ -62,4 +62,14 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - n/a
      - 10,645 (synthesis), 51.5% of the free area
 
+   * - 06-placement-with-repair
+     - 86256d7
+     - clock tree (global route only, detailed route stopped)
+     - -9.0 placed, -5.8 after the tree
+     - -103 placed, -25 after the tree
+     - +7.1 / -2.2 placed; -53.9 / -55.9 after the tree
+     - not read
+     - n/a
+     - 12,482 placed, 54.5% of the free area
+
 The placed layout picture is ``layout.png``, from run 04 at the trial outline.

@@ -8,7 +8,7 @@ It is one flat ASAP7 block with one clock `clk` at 850 MHz (1176 ps), 16 `fakera
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model and the testbench are complete and the bench passes. The flow runs through placement. On the trial floorplan setup missed by about 990 ps before timing repair (runs/04-timing-driven-placement.rst gives the paths and the planned RTL fixes). Clock tree, routing, GDS and the whole sign-off run are not done yet, so most targets below are open. Open items, each with its figure, are listed in `signoff/pending`.
+The block is **not signed off**. The RTL, the reference model and the testbench are complete and the bench passes. The flow runs through placement and a first clock tree. With timing repair, placed setup is 9 ps short at SS (runs/06-placement-with-repair.rst), and hold after the tree is 54 to 56 ps short. Detailed routing, GDS and the whole sign-off run are not done yet, so most targets below are open. Open items, each with its figure, are listed in `signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -16,8 +16,8 @@ The block is **not signed off**. The RTL, the reference model and the testbench 
 | fetch latency, every bank | at most 5 cycles | 4 | signoff bench, `+test=banks` |
 | fetch latency spread | 0 | 0 | signoff bench, `+test=banks` |
 | semaphore increment to dependent issue | at most 5 cycles | 5 (second waiter), 4 (first) | signoff bench, `+test=sem` |
-| setup at SS with 5% OCV, func | met | -989.5 ps WNS, placed, before timing repair | runs/04-timing-driven-placement.rst, commit f48549b |
-| hold at SS and FF | met | not measured (no clock tree yet) | |
+| setup at SS with 5% OCV, func | met | -9.0 ps WNS placed with repair, -5.8 ps after the clock tree | runs/06-placement-with-repair.rst, RTL 86256d7 |
+| hold at SS and FF | met | -53.9 / -55.9 ps after the first clock tree | runs/06-placement-with-repair.rst |
 | IR drop per rail | at most 3% | not measured | |
 | SLVT share | at most 32% of cells | 13.9% of placed cells, 14.3% at synthesis | `make vt-check` on the placed database; runs/01-sizing.rst |
 | signal routing M1 to M7 | M1 to M7 | flow setting, not yet routed | |
