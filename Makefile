@@ -28,10 +28,12 @@ COMMON := $(SETUP) flow/common.tcl constraints/common.sdc constraints/func.sdc
 SYNTH_INPUTS := $(RTL_FILES) $(SETUP) flow/synth.tcl flow/abc.script
 FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.tcl flow/scan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl
-PLACE_INPUTS := $(COMMON) flow/place.tcl flow/$(DESIGN)/regions.tcl
-CTS_INPUTS := $(COMMON) flow/cts.tcl flow/$(DESIGN)/clock.tcl
-ROUTE_INPUTS := $(COMMON) flow/route.tcl
-FINAL_INPUTS := $(COMMON) flow/final.tcl
+FLOW_SDC := constraints/flow.sdc
+PLACE_INPUTS := $(COMMON) $(FLOW_SDC) flow/place.tcl flow/$(DESIGN)/regions.tcl
+CTS_INPUTS := $(COMMON) $(FLOW_SDC) flow/cts.tcl flow/$(DESIGN)/clock.tcl
+ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/route.tcl
+FINAL_INPUTS := $(COMMON) $(FLOW_SDC) flow/final.tcl
+GDS_INPUTS := $(SETUP) flow/gds.sh
 
 # A stage runs again when the hash of its inputs, its settings and the stamp
 # of the stage before it differs from its own stamp. File dates play no part.
@@ -55,7 +57,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan global_place place cts route final check ci-flow image clean
+.PHONY: all synth floorplan global_place place cts route final gds views check ci-flow image clean
 
 all: place
 
@@ -83,9 +85,22 @@ route: cts
 final: route
 	$(call run_stage,6_final,5_route,$(FINAL_INPUTS),6_final.odb,$(OPENROAD) flow/final.tcl)
 
+gds: final
+	$(call run_stage,6_gds,6_final,$(GDS_INPUTS),6_final.gds,env PYTHON_EXE=$(PYTHON_EXE) flow/gds.sh)
+
+# HAND-OFF VIEWS
+# LEF, netlist, SPEF and GDS, and a timing model for each mode and corner.
+views: gds
+	@mkdir -p $(LOG_DIR)
+	for corner in abstract slow fast; do \
+	  env VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOG_DIR)/7_views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(LOG_DIR)/7_views_$$corner.log; exit 1; }; \
+	done
+	@ls $(BUILD_DIR)/views
+
 # CHECKS
-check: place
-	env CHECK_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) tests/check_floorplan.tcl
+check:
+	env CHECK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb $(OPENROAD) tests/check_floorplan.tcl
 
 # The CI flow builds in a folder of its own, since its placement is quicker
 # and rougher than the flow's.
@@ -131,6 +146,23 @@ scan-check: check-netlist
 
 vt-check: check-netlist
 	tclsh tests/vt_share.tcl $(checked_netlist) $(SLVT_LIMIT)
+
+# SIGN-OFF
+# The whole block from this checkout to GDS, the sign-off command in every
+# mode and corner, and the project's own checks on the final database and
+# netlist. Each step runs even when one before it fails; the target fails if
+# any did.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) check CHECK_STAGE=6_final || status=1; \
+	$(MAKE) scan-check CHECK_STAGE=6_final || status=1; \
+	$(MAKE) vt-check CHECK_STAGE=6_final || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
 
 # CI
 # The README's test command. Function checks and the quick flow run side by

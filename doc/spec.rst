@@ -190,6 +190,19 @@ There is one clock, ``clk``. The constraints set 35 ps of setup and 10 ps of hol
 
 Every flop except the synchronizer's two is a scan flop, in 8 chains balanced within one flop and ordered by placement, with ``scan_in`` and ``scan_out`` on the south edge. SRAMs are outside the chains. In ``shift`` mode ``scan_en`` is 1 and every port has 40% of the 10 ns period.
 
+Clock tree
+----------
+
+The tree is built from ``clk`` after placement by the flow's script (``flow/cts.tcl``, settings in ``flow/seq/clock.tcl``). Its plan:
+
+- Buffers are LVT, the flops' flavor: BUFx12 at the root and BUFx4 to BUFx12 below it, with sinks clustered 20 at a time within 40 um. The tree's wires are estimated as M5 and routed on M4 to M7, with double spacing on the root nets.
+- The 64 clock gates are taken by the builder as sinks of their own and clocked ahead of the flops by the delay of their branches, so that gated and free flops meet at about the same latency.
+- The 20 SRAM clock pins are taken off the clock net before the tree is built, since the builder would otherwise put them on a tree of their own, clocked well ahead of the flops that read and write them. After the tree each SRAM gets a buffer of its own beside the nearest free leaf buffer, driven from that leaf's input, so that it is clocked at the leaf's latency without loading the leaf's flops.
+- Port registers are timed against the mean arrival at the registers (``at_mean_arrival``), so that the port budgets hold with the tree in place, and the skew between port registers is judged by the sign-off command.
+- After the tree the constraints are read again with propagated clocks, and setup and hold are repaired at SS and FF, with 15 ps of hold margin after the tree and 10 ps after global routing.
+
+The flow times one functional view with ``scan_en`` left free (``constraints/flow.sdc``), so that the scan enable's tree gets slew repair and the shift paths get hold repair with the same tree. Sign-off times ``func`` and ``shift`` apart, each with its own case analysis.
+
 Floorplan
 ---------
 
@@ -230,5 +243,7 @@ Macros sit on the manufacturing grid in orientations N and FN only (the fakeram 
 
 Power
 -----
+
+The tile feeds the block from its bump array over it. Each rail's bumps lie on a 50 um grid and the two rails are staggered by 25 um, so a VDD bump sits at (12.5 + 50 i, 12.5 + 50 j) um and a VSS bump at (37.5 + 50 i, 37.5 + 50 j) um from the die's lower left corner, each with a 16 um pad. The block's own supply pins are its M8 and M9 straps (1.6 um wide, 10.8 um apart for each rail). The static IR analysis feeds each rail at the M9 straps that run under that rail's pads, at three points 6 um apart along each strap (``flow/power_sources.tcl`` writes these points into the sign-off configuration).
 
 IR drop is computed with 3 mW for each bank and 5 mW for each descriptor macro at full rate. The macro Liberty already gives each macro an internal energy of 1.345 pJ on each clock edge, 2.29 mW at 850 MHz, and signoff adds ``power.macro_mw`` to that. The configuration therefore sets 3 - 2.29 = 0.71 mW for a bank and 5 - 2.29 = 2.71 mW for a descriptor macro. These figures are from the Liberty arithmetic and are replaced by each macro's total from the first power report.

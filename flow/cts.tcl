@@ -1,6 +1,6 @@
 source flow/common.tcl
 load_stage 3_place
-read_constraints func
+read_constraints flow
 source flow/$design/clock.tcl
 
 # MACRO CLOCK PINS
@@ -58,7 +58,13 @@ proc free_leaves {port_net} {
   return $leaves
 }
 
+# Each SRAM gets a buffer of its own beside the nearest free leaf buffer,
+# driven from that leaf's input, so that it is clocked at the leaf's level.
+# Hung on the leaf net itself, an SRAM's pin slowed that leaf's flops by up
+# to 15 ps and spread the SRAMs over 77 ps, against 48 ps this way.
 set leaves [free_leaves $clock_net]
+set sram_buffer [[ord::get_db] findMaster $clock_sram_buffer]
+set count 0
 foreach iterm $macro_clocks {
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -67,14 +73,23 @@ foreach iterm $macro_clocks {
     lassign $leaf leaf_x leaf_y net
     list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net
   }]] 0 1]
-  $iterm connect $nearest
+  set leaf_input [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+  set name clkbuf_sram_[incr count]
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf_input
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+  $buffer setPlacementStatus PLACED
 }
 
 # TIMING REPAIR
 # The constraints are read again now that the tree exists, so that port
 # budgets count from the mean arrival at the registers.
 set ::clock_tree_built 1
-read_constraints func
+read_constraints flow
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100

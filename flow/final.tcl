@@ -1,20 +1,25 @@
 source flow/common.tcl
 load_stage 5_route
 set ::clock_tree_built 1
-read_constraints func
+read_constraints flow
 
 # FILL
+# Every row gap gets a filler cell. Decap cells are left out, since added
+# after routing they can break spacing to the wires.
 filler_placement [lmap flavor $vt_flavors { string cat FILLER*_ASAP7_75t_$flavor }]
 global_connect
+check_placement -verbose
 check_supplies 1
 
 # VIEWS
-write_verilog $build_dir/6_final.v
+# The database and the DEF are written before extraction, which drops the
+# router's patches. The GDS is streamed from the DEF by flow/gds.sh.
+save_stage 6_final
 write_def $build_dir/6_final.def
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+write_verilog $build_dir/6_final.v
 
 # REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
 report_stage_timing 6_final
-
-save_stage 6_final
+report_clock_skew > $report_dir/6_final.skew.rpt

@@ -1,6 +1,6 @@
 source flow/common.tcl
 load_stage 3_1_global_place
-read_constraints func
+read_constraints flow
 
 # REPAIR
 # Every port gets a buffer of its own, the scan ports too now that the

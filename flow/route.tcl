@@ -1,27 +1,36 @@
 source flow/common.tcl
 load_stage 4_cts
 set ::clock_tree_built 1
-read_constraints func
+read_constraints flow
 
 # GLOBAL ROUTE
+# Signals on M2 to M7, the clock on M4 to M7; M8 and M9 carry the grid only.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-global_route -congestion_report_file $report_dir/5_route.congestion.rpt
+global_route -congestion_report_file $report_dir/5_route.congestion.rpt -verbose
 
 # REPAIR
 # Repairs after global routing are routed incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+repair_timing -setup -hold -hold_margin 5 -repair_tns 100
 detailed_placement
 global_connect
 check_placement -verbose
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage_timing 5_1_global_route
 save_stage 5_1_global_route
 
 # DETAILED ROUTE
-# The layers are the ones set for global routing.
+# The layers are the ones set for global routing. The kit has no antenna
+# rules, so no diodes are inserted.
 detailed_route -output_drc $report_dir/5_route.drc.rpt -droute_end_iter 64 -verbose 1
-
 save_stage 5_route
+
+# REPORTS
+# Extracted parasitics for the report only; the database is saved before
+# extraction, which drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_timing 5_route

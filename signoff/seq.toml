@@ -42,4 +42,195 @@ reason = "asynchronous reset pin, asserted at once and released through the two-
 # POWER
 [power]
 mode = "func"
+# The sources below are written by flow/power_sources.tcl from the floorplan
+# database: the tile's bumps over the block (each rail on a 50 um grid, the
+# rails staggered by 25 um, 16 um pads) feeding the M9 straps under them.
+sources.VDD = [
+  ["M9", 20.360, 6.500],
+  ["M9", 20.360, 12.500],
+  ["M9", 20.360, 18.500],
+  ["M9", 9.560, 6.500],
+  ["M9", 9.560, 12.500],
+  ["M9", 9.560, 18.500],
+  ["M9", 20.360, 56.500],
+  ["M9", 20.360, 62.500],
+  ["M9", 20.360, 68.500],
+  ["M9", 9.560, 56.500],
+  ["M9", 9.560, 62.500],
+  ["M9", 9.560, 68.500],
+  ["M9", 20.360, 106.500],
+  ["M9", 20.360, 112.500],
+  ["M9", 20.360, 118.500],
+  ["M9", 9.560, 106.500],
+  ["M9", 9.560, 112.500],
+  ["M9", 9.560, 118.500],
+  ["M9", 20.360, 156.500],
+  ["M9", 20.360, 162.500],
+  ["M9", 20.360, 168.500],
+  ["M9", 9.560, 156.500],
+  ["M9", 9.560, 162.500],
+  ["M9", 9.560, 168.500],
+  ["M9", 63.560, 6.500],
+  ["M9", 63.560, 12.500],
+  ["M9", 63.560, 18.500],
+  ["M9", 63.560, 56.500],
+  ["M9", 63.560, 62.500],
+  ["M9", 63.560, 68.500],
+  ["M9", 63.560, 106.500],
+  ["M9", 63.560, 112.500],
+  ["M9", 63.560, 118.500],
+  ["M9", 63.560, 156.500],
+  ["M9", 63.560, 162.500],
+  ["M9", 63.560, 168.500],
+  ["M9", 117.560, 6.500],
+  ["M9", 117.560, 12.500],
+  ["M9", 117.560, 18.500],
+  ["M9", 106.760, 6.500],
+  ["M9", 106.760, 12.500],
+  ["M9", 106.760, 18.500],
+  ["M9", 117.560, 56.500],
+  ["M9", 117.560, 62.500],
+  ["M9", 117.560, 68.500],
+  ["M9", 106.760, 56.500],
+  ["M9", 106.760, 62.500],
+  ["M9", 106.760, 68.500],
+  ["M9", 117.560, 106.500],
+  ["M9", 117.560, 112.500],
+  ["M9", 117.560, 118.500],
+  ["M9", 106.760, 106.500],
+  ["M9", 106.760, 112.500],
+  ["M9", 106.760, 118.500],
+  ["M9", 117.560, 156.500],
+  ["M9", 117.560, 162.500],
+  ["M9", 117.560, 168.500],
+  ["M9", 106.760, 156.500],
+  ["M9", 106.760, 162.500],
+  ["M9", 106.760, 168.500],
+  ["M9", 160.760, 6.500],
+  ["M9", 160.760, 12.500],
+  ["M9", 160.760, 18.500],
+  ["M9", 160.760, 56.500],
+  ["M9", 160.760, 62.500],
+  ["M9", 160.760, 68.500],
+  ["M9", 160.760, 106.500],
+  ["M9", 160.760, 112.500],
+  ["M9", 160.760, 118.500],
+  ["M9", 160.760, 156.500],
+  ["M9", 160.760, 162.500],
+  ["M9", 160.760, 168.500],
+  ["M9", 214.760, 6.500],
+  ["M9", 214.760, 12.500],
+  ["M9", 214.760, 18.500],
+  ["M9", 203.960, 6.500],
+  ["M9", 203.960, 12.500],
+  ["M9", 203.960, 18.500],
+  ["M9", 214.760, 56.500],
+  ["M9", 214.760, 62.500],
+  ["M9", 214.760, 68.500],
+  ["M9", 203.960, 56.500],
+  ["M9", 203.960, 62.500],
+  ["M9", 203.960, 68.500],
+  ["M9", 214.760, 106.500],
+  ["M9", 214.760, 112.500],
+  ["M9", 214.760, 118.500],
+  ["M9", 203.960, 106.500],
+  ["M9", 203.960, 112.500],
+  ["M9", 203.960, 118.500],
+  ["M9", 214.760, 156.500],
+  ["M9", 214.760, 162.500],
+  ["M9", 214.760, 168.500],
+  ["M9", 203.960, 156.500],
+  ["M9", 203.960, 162.500],
+  ["M9", 203.960, 168.500],
+]
+sources.VSS = [
+  ["M9", 36.560, 31.500],
+  ["M9", 36.560, 37.500],
+  ["M9", 36.560, 43.500],
+  ["M9", 36.560, 81.500],
+  ["M9", 36.560, 87.500],
+  ["M9", 36.560, 93.500],
+  ["M9", 36.560, 131.500],
+  ["M9", 36.560, 137.500],
+  ["M9", 36.560, 143.500],
+  ["M9", 36.560, 181.500],
+  ["M9", 36.560, 187.500],
+  ["M9", 90.560, 31.500],
+  ["M9", 90.560, 37.500],
+  ["M9", 90.560, 43.500],
+  ["M9", 79.760, 31.500],
+  ["M9", 79.760, 37.500],
+  ["M9", 79.760, 43.500],
+  ["M9", 90.560, 81.500],
+  ["M9", 90.560, 87.500],
+  ["M9", 90.560, 93.500],
+  ["M9", 79.760, 81.500],
+  ["M9", 79.760, 87.500],
+  ["M9", 79.760, 93.500],
+  ["M9", 90.560, 131.500],
+  ["M9", 90.560, 137.500],
+  ["M9", 90.560, 143.500],
+  ["M9", 79.760, 131.500],
+  ["M9", 79.760, 137.500],
+  ["M9", 79.760, 143.500],
+  ["M9", 90.560, 181.500],
+  ["M9", 90.560, 187.500],
+  ["M9", 79.760, 181.500],
+  ["M9", 79.760, 187.500],
+  ["M9", 144.560, 31.500],
+  ["M9", 144.560, 37.500],
+  ["M9", 144.560, 43.500],
+  ["M9", 133.760, 31.500],
+  ["M9", 133.760, 37.500],
+  ["M9", 133.760, 43.500],
+  ["M9", 144.560, 81.500],
+  ["M9", 144.560, 87.500],
+  ["M9", 144.560, 93.500],
+  ["M9", 133.760, 81.500],
+  ["M9", 133.760, 87.500],
+  ["M9", 133.760, 93.500],
+  ["M9", 144.560, 131.500],
+  ["M9", 144.560, 137.500],
+  ["M9", 144.560, 143.500],
+  ["M9", 133.760, 131.500],
+  ["M9", 133.760, 137.500],
+  ["M9", 133.760, 143.500],
+  ["M9", 144.560, 181.500],
+  ["M9", 144.560, 187.500],
+  ["M9", 133.760, 181.500],
+  ["M9", 133.760, 187.500],
+  ["M9", 187.760, 31.500],
+  ["M9", 187.760, 37.500],
+  ["M9", 187.760, 43.500],
+  ["M9", 187.760, 81.500],
+  ["M9", 187.760, 87.500],
+  ["M9", 187.760, 93.500],
+  ["M9", 187.760, 131.500],
+  ["M9", 187.760, 137.500],
+  ["M9", 187.760, 143.500],
+  ["M9", 187.760, 181.500],
+  ["M9", 187.760, 187.500],
+  ["M9", 241.760, 31.500],
+  ["M9", 241.760, 37.500],
+  ["M9", 241.760, 43.500],
+  ["M9", 230.960, 31.500],
+  ["M9", 230.960, 37.500],
+  ["M9", 230.960, 43.500],
+  ["M9", 241.760, 81.500],
+  ["M9", 241.760, 87.500],
+  ["M9", 241.760, 93.500],
+  ["M9", 230.960, 81.500],
+  ["M9", 230.960, 87.500],
+  ["M9", 230.960, 93.500],
+  ["M9", 241.760, 131.500],
+  ["M9", 241.760, 137.500],
+  ["M9", 241.760, 143.500],
+  ["M9", 230.960, 131.500],
+  ["M9", 230.960, 137.500],
+  ["M9", 230.960, 143.500],
+  ["M9", 241.760, 181.500],
+  ["M9", 241.760, 187.500],
+  ["M9", 230.960, 181.500],
+  ["M9", 230.960, 187.500],
+]
 macro_mw = { fakeram_256x64 = 0.71, fakeram7_64x256 = 2.71 }

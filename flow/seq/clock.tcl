@@ -3,8 +3,12 @@
 # insertion delay down on the M5 wire model.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_sram_buffer BUFx4_ASAP7_75t_L
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 40
 
-# Hold margin in ps that the repair leaves at each corner.
-set hold_margin 15
+# Hold margin in ps that the repair leaves at each corner. Each scan link is
+# a flop's QN straight into the next flop's SI, with about 11 ps of hold
+# slack at FF when both share a leaf, so a margin above that buffers nearly
+# every link (15 ps gave 11,398 hold buffers after the tree, runs/07).
+set hold_margin 5

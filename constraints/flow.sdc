@@ -1,0 +1,9 @@
+# Constraints that the flow times and repairs with, from placement on:
+# functional mode with scan_en left free. repair_design then buffers the scan
+# enable's tree (under case analysis it skips that net), and hold repair sees
+# the shift paths (scan_in to SI, QN to SI) beside the functional ones, so
+# that one tree and one netlist serve both modes. Sign-off times the modes
+# apart, each with its own case analysis (constraints/func.sdc and
+# constraints/shift.sdc).
+source constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
