@@ -206,7 +206,7 @@ The flow times one functional view with ``scan_en`` left free (``constraints/flo
 Floorplan
 ---------
 
-The block is flat. The outline is rectangular at about 1.3:1, and the starting utilization is 52% of the core area that macros, halos and the keep-out leave.
+The block is flat, so its timing is flat by construction: sign-off times the whole block in one session for each mode and corner, with no partition views or budgets between levels. The outline is rectangular at about 1.3:1, and the starting utilization is 52% of the core area that macros, halos and the keep-out leave.
 
 .. list-table::
    :header-rows: 1

@@ -10,15 +10,17 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_report_file $report_dir/5_route.congestion.rpt -verbose
 
 # REPAIR
-# Repairs after global routing are routed incrementally.
+# Repairs read the global routes' parasitics, and the block is routed
+# globally again afterwards. Incremental global routing inside
+# repair_timing stopped on a wrapped edge usage (GRT-0229), and a whole
+# global route takes under a minute here.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin 5 -repair_tns 100
 detailed_placement
 global_connect
 check_placement -verbose
-global_route -end_incremental
+global_route -congestion_report_file $report_dir/5_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global_route
 save_stage 5_1_global_route

@@ -153,10 +153,11 @@ check macros [expr {[llength $macros] == 20 && [llength $bad] == 0}] \
 # UTILIZATION
 # Standard cells over the area of the rows, which the macros with their
 # 2 um halos and the keep-out have already cut, less the pin channels.
+# Filler cells are not counted.
 set cells 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
     set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
   }
 }
