@@ -31,7 +31,8 @@ GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl
 FLOW_SDC := constraints/flow.sdc
 PLACE_INPUTS := $(COMMON) $(FLOW_SDC) flow/place.tcl flow/$(DESIGN)/regions.tcl
 CTS_INPUTS := $(COMMON) $(FLOW_SDC) flow/cts.tcl flow/$(DESIGN)/clock.tcl
-ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/route.tcl
+ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/global_route.tcl
+DETAIL_ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/detail_route.tcl
 FINAL_INPUTS := $(COMMON) $(FLOW_SDC) flow/final.tcl
 GDS_INPUTS := $(SETUP) flow/gds.sh
 
@@ -79,8 +80,13 @@ place: global_place
 cts: place
 	$(call run_stage,4_cts,3_place,$(CTS_INPUTS),4_cts.odb,$(OPENROAD) flow/cts.tcl)
 
+# Detailed routing runs on more threads than the other stages, and its
+# passes are capped: each of the first ones takes most of an hour here.
+ROUTE_THREADS ?= 12
+ROUTE_ITERATIONS ?= 2
 route: cts
-	$(call run_stage,5_route,4_cts,$(ROUTE_INPUTS),5_route.odb,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,5_1_global_route,4_cts,$(ROUTE_INPUTS),5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call run_stage,5_route,5_1_global_route,$(DETAIL_ROUTE_INPUTS),5_route.odb,env NUM_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 
 final: route
 	$(call run_stage,6_final,5_route,$(FINAL_INPUTS),6_final.odb,$(OPENROAD) flow/final.tcl)

@@ -11,6 +11,17 @@ global_connect
 check_placement -verbose
 check_supplies 1
 
+# NET NAMES
+# The scan enable buffers and the SRAM clock buffers were created with their
+# output nets under their own names, which a Verilog netlist cannot hold, so
+# those nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # VIEWS
 # The database and the DEF are written before extraction, which drops the
 # router's patches. The GDS is streamed from the DEF by flow/gds.sh.

@@ -24,15 +24,3 @@ global_route -congestion_report_file $report_dir/5_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global_route
 save_stage 5_1_global_route
-
-# DETAILED ROUTE
-# The layers are the ones set for global routing. The kit has no antenna
-# rules, so no diodes are inserted.
-detailed_route -output_drc $report_dir/5_route.drc.rpt -droute_end_iter 64 -verbose 1
-save_stage 5_route
-
-# REPORTS
-# Extracted parasitics for the report only; the database is saved before
-# extraction, which drops the router's patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage_timing 5_route

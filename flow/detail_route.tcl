@@ -1,0 +1,20 @@
+source flow/common.tcl
+load_stage 5_1_global_route
+set ::clock_tree_built 1
+read_constraints flow
+
+# DETAILED ROUTE
+# The layers are the ones of global routing. The kit has no antenna rules,
+# so no diodes are inserted. The router's passes are capped by
+# ROUTE_ITERATIONS; at this block's density each of the first passes takes
+# most of an hour on 8 threads (runs/07).
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $report_dir/5_route.drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+save_stage 5_route
+
+# REPORTS
+# Extracted parasitics for the report only; the database is saved before
+# extraction, which drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_timing 5_route
