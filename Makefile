@@ -83,7 +83,7 @@ cts: place
 # Detailed routing runs on more threads than the other stages, and its
 # passes are capped: each of the first ones takes most of an hour here.
 ROUTE_THREADS ?= 12
-ROUTE_ITERATIONS ?= 2
+ROUTE_ITERATIONS ?= 1
 route: cts
 	$(call run_stage,5_1_global_route,4_cts,$(ROUTE_INPUTS),5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl)
 	$(call run_stage,5_route,5_1_global_route,$(DETAIL_ROUTE_INPUTS),5_route.odb,env NUM_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
