@@ -82,11 +82,12 @@ cts: place
 
 # Detailed routing runs on more threads than the other stages, and its
 # passes are capped: each of the first ones takes most of an hour here.
+# ROUTE_LAST_PASS counts from 0, so 1 gives two passes.
 ROUTE_THREADS ?= 12
-ROUTE_ITERATIONS ?= 1
+ROUTE_LAST_PASS ?= 1
 route: cts
 	$(call run_stage,5_1_global_route,4_cts,$(ROUTE_INPUTS),5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl)
-	$(call run_stage,5_route,5_1_global_route,$(DETAIL_ROUTE_INPUTS),5_route.odb,env NUM_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
+	$(call run_stage,5_route,5_1_global_route,$(DETAIL_ROUTE_INPUTS),5_route.odb,env NUM_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
 
 final: route
 	$(call run_stage,6_final,5_route,$(FINAL_INPUTS),6_final.odb,$(OPENROAD) flow/final.tcl)

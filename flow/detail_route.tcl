@@ -5,12 +5,12 @@ read_constraints flow
 
 # DETAILED ROUTE
 # The layers are the ones of global routing. The kit has no antenna rules,
-# so no diodes are inserted. The router's passes are capped by
-# ROUTE_ITERATIONS; at this block's density each of the first passes takes
-# most of an hour on 8 threads (runs/07).
+# so no diodes are inserted. The router stops after the pass numbered
+# ROUTE_LAST_PASS (from 0); at this block's density each of the first
+# passes takes most of an hour (runs/07).
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $report_dir/5_route.drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  -droute_end_iter $::env(ROUTE_LAST_PASS) -verbose 1
 save_stage 5_route
 
 # REPORTS

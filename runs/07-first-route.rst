@@ -152,4 +152,4 @@ On 8 threads the router's first pass took 49 minutes and 31 GB and left 40,941 v
    Short                0   3346    111    835     34    320     31     91     17    140      6     10
    eolKeepOut           0  17199      0   1309      0    863      0    135      0      6      0     21
 
-The second pass stood at 32,012 violations after 25 minutes at 40% and was stopped, since the passes would not have ended in time for a whole sign-off run in this session. The detailed route stage now has its passes capped (``ROUTE_ITERATIONS``) and runs on 12 threads. A first try with two passes on 12 threads reached 30% of the first pass in the same 10 minutes as on 8 threads, so it was stopped too, and this run's database comes from the first pass alone. It is knowingly dirty.
+The second pass stood at 32,012 violations after 25 minutes at 40% and was stopped, since the passes would not have ended in time for a whole sign-off run in this session. The detailed route stage now has its passes capped (``ROUTE_LAST_PASS``, the index of the last pass, from 0) and runs on 12 threads. A first try with the cap at 2 reached 30% of the first pass in the same 10 minutes as on 8 threads and was stopped. With the cap at 1 the router makes two passes, and this run's database comes from those two. It is knowingly dirty.
