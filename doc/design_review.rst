@@ -109,7 +109,7 @@ The plan was reviewed before design work from the requirements and the plan alon
      - medium
      - ``power.macro_mw`` is the requirements' figure less Liberty's own, derived in the specification (Power).
      - signoff power report
-     - not run
+     - fixed: the first whole run reports 2.42 mW of Liberty power for each macro, so 0.58 and 2.58 mW are added (runs/08)
 
    * - R15
      - All 20 SRAM instances have only a typical view, and the sdc check wants a 10% derate on them.

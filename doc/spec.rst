@@ -248,4 +248,4 @@ Power
 
 The tile feeds the block from its bump array over it. Each rail's bumps lie on a 50 um grid and the two rails are staggered by 25 um, so a VDD bump sits at (12.5 + 50 i, 12.5 + 50 j) um and a VSS bump at (37.5 + 50 i, 37.5 + 50 j) um from the die's lower left corner, each with a 16 um pad. The block's own supply pins are its M8 and M9 straps (1.6 um wide, 10.8 um apart for each rail). The static IR analysis feeds each rail at the M9 straps that run under that rail's pads, at three points 6 um apart along each strap (``flow/power_sources.tcl`` writes these points into the sign-off configuration).
 
-IR drop is computed with 3 mW for each bank and 5 mW for each descriptor macro at full rate. The macro Liberty already gives each macro an internal energy of 1.345 pJ on each clock edge, 2.29 mW at 850 MHz, and signoff adds ``power.macro_mw`` to that. The configuration therefore sets 3 - 2.29 = 0.71 mW for a bank and 5 - 2.29 = 2.71 mW for a descriptor macro. These figures are from the Liberty arithmetic and are replaced by each macro's total from the first power report.
+IR drop is computed with 3 mW for each bank and 5 mW for each descriptor macro at full rate. The macro Liberty already gives each macro an internal energy of 1.345 pJ on each clock edge, 2.29 mW at 850 MHz, and signoff adds ``power.macro_mw`` to that. The first whole sign-off run (runs/08) reports each macro's Liberty total with leakage and switching as 2.42 mW (2.419 to 2.424 mW for the banks, 2.417 to 2.419 mW for the descriptor macros), so the configuration sets 3 - 2.42 = 0.58 mW for a bank and 5 - 2.42 = 2.58 mW for a descriptor macro. That run itself still used 0.71 and 2.71 mW from the Liberty arithmetic, 0.13 mW more for each macro.

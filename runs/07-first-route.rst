@@ -153,3 +153,24 @@ On 8 threads the router's first pass took 49 minutes and 31 GB and left 40,941 v
    eolKeepOut           0  17199      0   1309      0    863      0    135      0      6      0     21
 
 The second pass stood at 32,012 violations after 25 minutes at 40% and was stopped, since the passes would not have ended in time for a whole sign-off run in this session. The detailed route stage now has its passes capped (``ROUTE_LAST_PASS``, the index of the last pass, from 0) and runs on 12 threads. A first try with the cap at 2 reached 30% of the first pass in the same 10 minutes as on 8 threads and was stopped. With the cap at 1 the router makes two passes, and this run's database comes from those two. It is knowingly dirty.
+
+The second pass (``ROUTE_LAST_PASS`` 1) brought the router's violations from 40,941 to 8,364, in 48 minutes on 12 threads, with 35.7 GB at the peak:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     V6
+   CutSpcTbl            0      0      0      0    146      0     31      0      6      1
+   EOL                  0    909      0    109      0     42      0      2      0      0
+   Metal Spacing       75    189      0    870      0     85      0      9      0      0
+   Recheck              6    234      0    183      0     23      0      0      0      0
+   Short                0    466     12    199      1     72      0      0      0      0
+   eolKeepOut           0   4098      0    364      0    223      0      9      0      0
+
+   Total wire length = 766085 um.
+   Total number of vias = 1052858.
+
+The stage's own report, from ``extract_parasitics`` with the platform's rules (``5_route.summary.txt``), reads setup +180.4 ps at SS and hold -41.6 / -36.6 ps at SS / FF. The clock latencies in that report are far below the placement estimates (``6_final.skew.rpt``: 215 ps at the latest register against about 355 ps estimated), so these figures are not the sign-off's. Sign-off's own extraction and timing are in runs/08-first-signoff.rst.
+
+The final stage adds filler cells, renames the 492 nets that share a buffer's name (a trial netlist from the global-route database had failed to compile in the scan simulation on them), writes the database, DEF, netlist and SPEF, and ``flow/gds.sh`` streams the GDS with the platform's KLayout technology. The SRAMs have no layout in the kit and stay empty cells.
+
+What was not done in this run: no timing repair after detailed routing, no further router passes, and no ECO. The routed picture is ``layout.png``.

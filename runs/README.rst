@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on this machine with the committed scripts. Slack is setup at SS in ``func`` with 5% derates and 35 ps of uncertainty, ideal clocks and placement parasitics unless the record says otherwise. Hold is with an ideal clock. Overflow and DRC counts need routing, which no run has reached yet.
+Every run below was made on this machine with the committed scripts. Slack is setup at SS in ``func`` with 5% derates and 35 ps of uncertainty, ideal clocks and placement parasitics unless the record says otherwise. Hold is with an ideal clock until run 06. The DRC column gives the router's own count of violations, and the sign-off's deck results are in the records.
 
 .. list-table::
    :header-rows: 1
@@ -72,4 +72,24 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - n/a
      - 12,482 placed, 54.5% of the free area
 
-The placed layout picture is ``layout.png``, from run 04 at the trial outline.
+   * - 07-first-route
+     - 86256d7
+     - GDS (detailed routing capped at two passes)
+     - -35.0 placed, -6.7 after the tree, -38.5 at global route
+     - -3,006 placed, -65 after the tree, -14,773 at global route (mostly scan-enable pins)
+     - +15.3 / 0.0 after the tree; +12.7 / -7.7 at global route
+     - 0
+     - 8,364 (router)
+     - 90,525 cells after global-route repair
+
+   * - 08-first-signoff
+     - 86256d7
+     - whole sign-off of run 07
+     - -126.5 (sign-off, extracted)
+     - -29,580 (sign-off)
+     - met / -5.7 (sign-off, both modes)
+     - n/a
+     - 105 deck markers on a fifth of the die, 397 LVS shorts
+     - 90,525 cells, 61.2% of the free area
+
+The layout picture is ``layout.png``, the routed database of run 07.

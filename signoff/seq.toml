@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; the RTL carries the ports with scan_out tied low"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["rtr_sts_data[50]", "rtr_sts_data[51]", "rtr_sts_data[52]", "rtr_sts_data[53]", "rtr_sts_data[54]", "rtr_sts_data[55]", "rtr_sts_data[56]", "rtr_sts_data[57]", "rtr_sts_data[58]", "rtr_sts_data[59]", "rtr_sts_data[63]"]
+reason = "status words leave bits 59 to 50 reserved and driven to zero, and the kind field in bits 63 to 60 never exceeds 4"
+
 # RESET
 [[crossing]]
 scheme = "reset"
@@ -233,4 +239,4 @@ sources.VSS = [
   ["M9", 230.960, 181.500],
   ["M9", 230.960, 187.500],
 ]
-macro_mw = { fakeram_256x64 = 0.71, fakeram7_64x256 = 2.71 }
+macro_mw = { fakeram_256x64 = 0.58, fakeram7_64x256 = 2.58 }

@@ -20,6 +20,32 @@ proc check {name ok detail} {
   }
 }
 
+# Segments of a net's routed wire as {layer x1 y1 x2 y2}, from its points.
+proc wire_segments {wire} {
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set breaks [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+    $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+  set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $breaks} {
+      set previous {}
+    } elseif {$opcode in $points} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        lassign $previous x1 y1
+        lassign $point x2 y2
+        lappend segments [list [[$decoder getLayer] getName] \
+          [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+      }
+      set previous $point
+    }
+  }
+  return $segments
+}
+
 proc um {value} {
   return [format %.2f [expr {$value / double($::dbu)}]]
 }
@@ -75,9 +101,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [overlaps $shape $ko_x1 $ko_y1 $ko_x2 $ko_y2]} {
-        lappend intruders "[$net getName] on [[$shape getTechLayer] getName]"
+    foreach segment [wire_segments $wire] {
+      lassign $segment layer x1 y1 x2 y2
+      if {$x1 < $ko_x2 && $x2 > $ko_x1 && $y1 < $ko_y2 && $y2 > $ko_y1} {
+        lappend intruders "[$net getName] on $layer"
       }
     }
   }
@@ -326,8 +353,8 @@ foreach net [$block getNets] {
   if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $allowed} {
+  foreach segment [wire_segments $wire] {
+    if {[lindex $segment 0] ni $allowed} {
       lappend high "net [$net getName]"
       break
     }

@@ -4,11 +4,11 @@ Siguniang-SEQ is the VLIW bundle sequencer of the inference accelerator's comput
 
 It is one flat ASAP7 block with one clock `clk` at 850 MHz (1176 ps), 16 `fakeram_256x64` banks and 4 `fakeram7_64x256` descriptor macros.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model and the testbench are complete and the bench passes. The flow runs through placement and a first clock tree. With timing repair, placed setup is 9 ps short at SS (runs/06-placement-with-repair.rst), and hold after the tree is 54 to 56 ps short. Detailed routing, GDS and the whole sign-off run are not done yet, so most targets below are open. Open items, each with its figure, are listed in `signoff/pending`.
+The block is **not signed off**. The RTL is frozen at commit 86256d7, and the bench, coverage and mutants pass on it. The flow now runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The first pass to GDS (runs/07-first-route.rst) stops the detailed router after two passes, so its layout still has router violations, and the first whole sign-off run (runs/08-first-signoff.rst) fails on them and on the items listed there. Every open item, with its figure, is in `signoff/pending`. The block is flat, so its timing is flat by construction.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -16,15 +16,19 @@ The block is **not signed off**. The RTL, the reference model and the testbench 
 | fetch latency, every bank | at most 5 cycles | 4 | signoff bench, `+test=banks` |
 | fetch latency spread | 0 | 0 | signoff bench, `+test=banks` |
 | semaphore increment to dependent issue | at most 5 cycles | 5 (second waiter), 4 (first) | signoff bench, `+test=sem` |
-| setup at SS with 5% OCV, func | met | -9.0 ps WNS placed with repair, -5.8 ps after the clock tree | runs/06-placement-with-repair.rst, RTL 86256d7 |
-| hold at SS and FF | met | -53.9 / -55.9 ps after the first clock tree | runs/06-placement-with-repair.rst |
-| IR drop per rail | at most 3% | not measured | |
-| SLVT share | at most 32% of cells | 13.9% of placed cells, 14.3% at synthesis | `make vt-check` on the placed database; runs/01-sizing.rst |
-| signal routing M1 to M7 | M1 to M7 | flow setting, not yet routed | |
-| utilization | 52% of the free area | 51.5% of 22,211 um2 (core 244.0 x 187.7 um, from the measured scan netlist; RTL not frozen) | floorplan check in CI, quick placement |
-| aspect | about 1.3:1 | 1.30 | floorplan check |
-| scan | 8 chains balanced within one flop | 8 chains of 1812 or 1813 flops, shift simulation passes | `make scan-check` on the placed database |
+| setup at SS with 5% OCV, func | met | -126.5 ps, 919 endpoints (routed, no repair after routing) | runs/08-first-signoff.rst, RTL 86256d7 |
+| hold at SS and FF, both modes | met | -5.7 ps at FF, 30 endpoints, the worst at a bank write-data pin | runs/08-first-signoff.rst |
+| slew | Liberty's limits | 435 pins over at SS | runs/08-first-signoff.rst |
+| IR drop per rail | at most 3% | 0.87% VDD, 1.06% VSS, bump-fed | runs/08-first-signoff.rst |
+| LVS, DRC | clean | 397 shorts; 105 markers of 6 rules on the checked fifth of the die | runs/08-first-signoff.rst |
+| SLVT share | at most 32% of cells | 11.6% of routed cells | `make vt-check`, runs/08-first-signoff.rst |
+| signal routing M1 to M7 | M1 to M7 | M2 to M7 | floorplan check on the final database |
+| utilization | 52% of the free area at the start | 51.5% of 22,211 um2 before repair (CI placement); 61.2% at the final database | floorplan check |
+| die | about 1.3:1 | 248.3 x 192.0 um (47,675 um2), 1.30:1 | specification, Floorplan |
+| scan | 8 chains balanced within one flop | 8 chains of 1,861 or 1,862 flops, shift simulation of the final netlist passes | `make scan-check`, runs/08-first-signoff.rst |
 | no unknown control output after reset | none | none in 400 cycles | `make xcheck` |
+| coverage | 90% of lines and branches | 100% and 100% | signoff coverage, CI |
+| mutants | the sign-off's bar | 28 of 30, 18 of 20 control mutants caught; passes | signoff mutants, CI |
 
 ## Layout of the repository
 
@@ -35,8 +39,8 @@ The block is **not signed off**. The RTL, the reference model and the testbench 
 | `tb/` | the self-checking top-level testbench (Verilator) |
 | `model/` | the reference model, its tests and the generator of `tests/cases/` |
 | `tests/` | generated bench cases and the project's own checks |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library and the block's setup, floorplan, power grid, clock and region scripts |
+| `constraints/` | SDC by mode (`func`, `shift`), and the flow's functional view with `scan_en` free |
+| `flow/` | the Tcl flow library, the GDS stream and the block's setup, floorplan, power grid, clock and region scripts |
 | `designs/`, `signoff/` | the design description and the sign-off configuration, limits and open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run records and the runs table |
@@ -48,7 +52,8 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 ## Commands
 
 - Test command (what CI runs): `make ci`
-- Flow through placement: `make place` (`make synth`, `make floorplan` for single stages; each stage reruns only when the content of its inputs changes)
+- Flow: `make gds` (`make synth`, `make place`, `make route` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views (LEF, netlist, SPEF, GDS, and a Liberty model for each mode and corner)
+- Whole sign-off with the own checks, outside CI (hours): `make signoff`
 - Model tests and cases: `python3 -m pytest -q model`, `python3 model/gen_cases.py`
 - Bench on RTL: `signoff run signoff/seq.toml --only bench`
 
