@@ -20,7 +20,8 @@ The block is **not signed off**. The RTL is frozen at commit 86256d7, and the be
 | hold at SS and FF, both modes | met | -5.7 ps at FF, 30 endpoints, the worst at a bank write-data pin | runs/08-first-signoff.rst |
 | slew | Liberty's limits | 435 pins over at SS | runs/08-first-signoff.rst |
 | IR drop per rail | at most 3% | 0.87% VDD, 1.06% VSS, bump-fed | runs/08-first-signoff.rst |
-| LVS, DRC | clean | 397 shorts; 105 markers of 6 rules on the checked fifth of the die | runs/08-first-signoff.rst |
+| routing, LVS, DRC | clean | 7,863 router-check markers; 397 LVS shorts; 105 deck markers of 6 rules on the checked fifth of the die | runs/08-first-signoff.rst |
+| power (TT, bench workload) | reported | 98.8 mW with the macros' added power | runs/08-first-signoff.rst |
 | SLVT share | at most 32% of cells | 11.6% of routed cells | `make vt-check`, runs/08-first-signoff.rst |
 | signal routing M1 to M7 | M1 to M7 | M2 to M7 | floorplan check on the final database |
 | utilization | 52% of the free area at the start | 51.5% of 22,211 um2 before repair (CI placement); 61.2% at the final database | floorplan check |
