@@ -33,7 +33,8 @@ PLACE_INPUTS := $(COMMON) $(FLOW_SDC) flow/place.tcl flow/$(DESIGN)/regions.tcl
 CTS_INPUTS := $(COMMON) $(FLOW_SDC) flow/cts.tcl flow/$(DESIGN)/clock.tcl
 ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/global_route.tcl
 DETAIL_ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/detail_route.tcl
-FINAL_INPUTS := $(COMMON) $(FLOW_SDC) flow/final.tcl
+ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco.tcl flow/parasitics.tcl
+FINAL_INPUTS := $(COMMON) $(FLOW_SDC) flow/final.tcl flow/parasitics.tcl
 GDS_INPUTS := $(SETUP) flow/gds.sh
 
 # A stage runs again when the hash of its inputs, its settings and the stamp
@@ -58,7 +59,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan global_place place cts route final gds views check ci-flow image clean
+.PHONY: all synth floorplan global_place place cts route eco final gds views check ci-flow image clean
 
 all: place
 
@@ -80,17 +81,23 @@ place: global_place
 cts: place
 	$(call run_stage,4_cts,3_place,$(CTS_INPUTS),4_cts.odb,$(OPENROAD) flow/cts.tcl)
 
-# Detailed routing runs on more threads than the other stages, and its
-# passes are capped: each of the first ones takes most of an hour here.
-# ROUTE_LAST_PASS counts from 0, so 1 gives two passes.
-ROUTE_THREADS ?= 12
-ROUTE_LAST_PASS ?= 1
+# Detailed routing runs on more threads than the other stages. Its passes
+# are capped at ROUTE_LAST_PASS, which counts from 0; the router stops
+# earlier once it has no violation left. The thread count is part of the
+# stage's settings, so that a run repeats exactly.
+ROUTE_THREADS ?= 14
+ROUTE_LAST_PASS ?= 19
 route: cts
 	$(call run_stage,5_1_global_route,4_cts,$(ROUTE_INPUTS),5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl)
 	$(call run_stage,5_route,5_1_global_route,$(DETAIL_ROUTE_INPUTS),5_route.odb,env NUM_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
 
-final: route
-	$(call run_stage,6_final,5_route,$(FINAL_INPUTS),6_final.odb,$(OPENROAD) flow/final.tcl)
+# Timing ECO on the routed database: repairs read extracted parasitics, and
+# only the nets that they touch are routed again.
+eco: route
+	$(call run_stage,5_3_eco,5_route,$(ECO_INPUTS),5_3_eco.odb,env NUM_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl,$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
+
+final: eco
+	$(call run_stage,6_final,5_3_eco,$(FINAL_INPUTS),6_final.odb,$(OPENROAD) flow/final.tcl)
 
 gds: final
 	$(call run_stage,6_gds,6_final,$(GDS_INPUTS),6_final.gds,env PYTHON_EXE=$(PYTHON_EXE) flow/gds.sh)

@@ -7,3 +7,9 @@
 # constraints/shift.sdc).
 source constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+
+# scan_en changes only between modes, and sign-off holds it constant in
+# both, so its paths are not repaired for setup at the functional period.
+# They filled the worst endpoints after global routing (runs/07). Hold on
+# them stays timed.
+set_false_path -setup -from [get_ports scan_en]

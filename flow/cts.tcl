@@ -58,10 +58,14 @@ proc free_leaves {port_net} {
   return $leaves
 }
 
-# Each SRAM gets a buffer of its own beside the nearest free leaf buffer,
-# driven from that leaf's input, so that it is clocked at the leaf's level.
-# Hung on the leaf net itself, an SRAM's pin slowed that leaf's flops by up
-# to 15 ps and spread the SRAMs over 77 ps, against 48 ps this way.
+# Each SRAM gets a buffer of its own, driven from the input of the buffer
+# that drives the nearest free leaf, so that it takes the place of a leaf
+# buffer. Hung on the leaf net itself, an SRAM's pin slowed that leaf's
+# flops by up to 15 ps and spread the SRAMs over 77 ps (runs/07). Driven
+# from the leaf's own input, the SRAMs came about 42 ps after the mean flop
+# (397 against 356 ps at SS, estimated), since a 25 fF clock pin at the end
+# of its own wire is slower than a leaf; driven one level higher, 4 ps after
+# it (365 against 361 ps) on the same placed database (runs/09).
 set leaves [free_leaves $clock_net]
 set sram_buffer [[ord::get_db] findMaster $clock_sram_buffer]
 set count 0
@@ -74,11 +78,12 @@ foreach iterm $macro_clocks {
     list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net
   }]] 0 1]
   set leaf_input [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+  set source [[[[$leaf_input getFirstOutput] getInst] findITerm A] getNet]
   set name clkbuf_sram_[incr count]
   set buffer [odb::dbInst_create $block $sram_buffer $name]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $leaf_input
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y

@@ -6,15 +6,13 @@ read_constraints flow
 # DETAILED ROUTE
 # The layers are the ones of global routing. The kit has no antenna rules,
 # so no diodes are inserted. The router stops after the pass numbered
-# ROUTE_LAST_PASS (from 0); at this block's density each of the first
-# passes takes most of an hour (runs/07).
+# ROUTE_LAST_PASS (from 0) if it has not converged before; each of the first
+# two passes took most of an hour in runs/07.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $report_dir/5_route.drc.rpt \
   -droute_end_iter $::env(ROUTE_LAST_PASS) -verbose 1
 save_stage 5_route
 
 # REPORTS
-# Extracted parasitics for the report only; the database is saved before
-# extraction, which drops the router's patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage_timing 5_route
+# The timing of the routed wires is reported by the ECO stage, which reads
+# it before and after its repairs.

@@ -1,5 +1,6 @@
 source flow/common.tcl
-load_stage 5_route
+load_stage 5_3_eco
+source flow/parasitics.tcl
 set ::clock_tree_built 1
 read_constraints flow
 
@@ -11,17 +12,6 @@ global_connect
 check_placement -verbose
 check_supplies 1
 
-# NET NAMES
-# The scan enable buffers and the SRAM clock buffers were created with their
-# output nets under their own names, which a Verilog netlist cannot hold, so
-# those nets are renamed.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
-
 # VIEWS
 # The database and the DEF are written before extraction, which drops the
 # router's patches. The GDS is streamed from the DEF by flow/gds.sh.
@@ -30,7 +20,6 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+read_extracted $build_dir/6_final.spef
 report_stage_timing 6_final
 report_clock_skew > $report_dir/6_final.skew.rpt

@@ -6,7 +6,14 @@ read_constraints flow
 # GLOBAL ROUTE
 # Signals on M2 to M7, the clock on M4 to M7; M8 and M9 carry the grid only.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# M2 and M3 carry the cells' pin access, and the first detailed route left
+# most of its violations there (5,896 of 8,375 markers on M2, runs/08) while
+# M7 stayed 3% used. Derating M2 by 0.65 and M3 by 0.5 moves about half of
+# the M2 demand and a fifth of the M3 demand up to M4 to M7, with no overflow
+# (runs/09); the placer does not read these figures.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $report_dir/5_route.congestion.rpt -verbose
 
 # REPAIR

@@ -20,8 +20,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays break the kit's cut spacing above M6, so the cut
-# pitch is set by hand.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# pitch is set by hand. At a pitch of 0.078 um in both directions the first
+# whole sign-off run still found a V6 cut-spacing marker (V6.S.1-2-3, a cut
+# with too many close neighbours, runs/08); cuts 0.34 um apart across the M7
+# strap and 0.08 um along it leave each cut at most two close neighbours.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
