@@ -232,6 +232,10 @@ The trial outline came from this estimate. Placed at it, the scan-inserted netli
 
 The RTL is frozen at commit 86256d7, the netlist that this derivation measured, so the outline stands: a core of 244.026 x 187.65 um inside a 2.16 um margin, which gives a die of 248.346 x 191.97 um (47,675 um2) at 1.30:1. After the freeze an RTL change needs a reason from a report, a review finding or a failing test.
 
+Changes after the freeze, each with its reason:
+
+- Return selects and rotate offset in copies. The first whole sign-off run (runs/08-first-signoff.rst) missed setup at SS by up to 126.5 ps on 919 endpoints, 703 of them from the quad return port and valid registers, whose two decoded selects a quad drove all 512 return multiplexer bits through a tree of buffers (about 840 ps from the clock to the first multiplexer, of the 1,176 ps period), and 64 from the rotate offset into the aligned bundle (108 ps short). The bundle store now registers the selects themselves, one copy for each bank of a quad (quad_ret_sel0 and quad_ret_sel1, 32 registers in place of 8), and the align unit keeps four copies of the offset, each steering a quarter of the 208-bit rotate. Both are kept through synthesis. The function is unchanged; synthesis gives 82,290 cells and 10,609 um2 against 82,773 and 10,645 um2 before, so the outline stands.
+
 Regions follow the data flow:
 
 - South band: the bundle store in two rows of eight banks (upper row quads 0 and 1, lower row quads 2 and 3), about 170 x 90 um. Banks are mirrored in pairs so that each pair's pins face one shared channel, and a quad is two adjacent pairs.

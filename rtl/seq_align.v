@@ -54,7 +54,7 @@ module seq_align (
     reg         stall_q;
     reg  [13:0] pc;
     reg  [9:0]  line_next;      // pc[13:4] + 1, kept beside PC
-    reg  [3:0]  rotate_offset;  // copy of pc[3:0]
+    reg  [15:0] rotate_offset;  // four copies of pc[3:0], copy c at [4c +: 4]
     reg  [13:0] loop_pc;        // copy of pc
     reg         stop_pending;
 
@@ -131,7 +131,29 @@ module seq_align (
 
     // BUNDLE ROTATE
     wire [511:0] window = {second_data, head_data};
-    wire [207:0] rotated = window[{1'b0, rotate_offset, 4'd0} +: 208];
+    // The rotate is a shifter of four stages, one for each offset bit from the
+    // top, and each stage takes its select from the copy of the offset that
+    // serves its quarter of the bits. With all copies equal, the bundle is
+    // window[16 * offset +: 208].
+    wire [319:0] rotate_3;
+    wire [255:0] rotate_2;
+    wire [223:0] rotate_1;
+    wire [207:0] rotated;
+    genvar i;
+    generate
+        for (i = 0; i < 320; i = i + 1) begin : stage3
+            assign rotate_3[i] = rotate_offset[4*(i/80) + 3] ? window[i + 128] : window[i];
+        end
+        for (i = 0; i < 256; i = i + 1) begin : stage2
+            assign rotate_2[i] = rotate_offset[4*(i/64) + 2] ? rotate_3[i + 64] : rotate_3[i];
+        end
+        for (i = 0; i < 224; i = i + 1) begin : stage1
+            assign rotate_1[i] = rotate_offset[4*(i/56) + 1] ? rotate_2[i + 32] : rotate_2[i];
+        end
+        for (i = 0; i < 208; i = i + 1) begin : stage0
+            assign rotated[i] = rotate_offset[4*(i/52)] ? rotate_1[i + 16] : rotate_1[i];
+        end
+    endgenerate
 
     // RESET AND STALL COPIES
     // Each unit keeps its own copies, since synthesis would otherwise merge
@@ -173,15 +195,18 @@ module seq_align (
     end
 
     // ROTATE OFFSET
-    // The rotate has its own copy of PC[3:0], so its hundreds of select loads stay off the recurrence.
+    // The rotate has its own copies of PC[3:0], so its hundreds of select loads stay off the recurrence.
+    // Four copies, each for a quarter of the bundle: with one, the offset's
+    // buffer tree left the rotate 108 ps short after routing
+    // (runs/08-first-signoff.rst).
     (* keep *)
     always @(posedge clk) begin
         if (rst_q) begin
-            rotate_offset <= 4'd0;
+            rotate_offset <= 16'd0;
         end else if (start_valid) begin
-            rotate_offset <= start_pc[3:0];
+            rotate_offset <= {4{start_pc[3:0]}};
         end else if (take) begin
-            rotate_offset <= loop_step ? loop_step_target[3:0] : pc_sequential[3:0];
+            rotate_offset <= {4{loop_step ? loop_step_target[3:0] : pc_sequential[3:0]}};
         end
     end
 

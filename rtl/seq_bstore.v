@@ -11,8 +11,11 @@ module seq_bstore (
     input  wire [255:0]  quad_req_wdata,
 
     // QUAD RETURNS
-    output reg  [3:0]    quad_ret_valid,
-    output reg  [3:0]    quad_ret_port,
+    // Return selects: quad q's line goes to port 0 where bit 4c+q of
+    // quad_ret_sel0 is set, and to port 1 where that bit of quad_ret_sel1
+    // is; copy c steers bank c's 64 bits.
+    output reg  [15:0]   quad_ret_sel0,
+    output reg  [15:0]   quad_ret_sel1,
     output reg  [31:0]   quad_ret_row,
     output reg  [1023:0] quad_ret_data
 );
@@ -45,12 +48,31 @@ module seq_bstore (
             req_valid <= 4'd0;
             req_write <= 4'd0;
             bank_valid <= 4'd0;
-            quad_ret_valid <= 4'd0;
         end else begin
             req_valid <= quad_req_valid;
             req_write <= quad_req_write;
             bank_valid <= req_valid & ~req_write;
-            quad_ret_valid <= bank_valid;
+        end
+    end
+
+    // RETURN SELECTS
+    // Each bank slice of the crossbar's return multiplexers gets its own copy
+    // of the selects, so that no register drives more than 128 of them. One
+    // select a port, decoded from a valid and a port register, drove all 512
+    // through a tree of buffers that took about 840 ps of the 1,176 ps period
+    // after routing (runs/08-first-signoff.rst). The copies are kept, since
+    // synthesis would otherwise merge them into one register again.
+    integer c;
+    (* keep *)
+    always @(posedge clk) begin
+        for (c = 0; c < 4; c = c + 1) begin
+            if (rst_q) begin
+                quad_ret_sel0[4*c +: 4] <= 4'd0;
+                quad_ret_sel1[4*c +: 4] <= 4'd0;
+            end else begin
+                quad_ret_sel0[4*c +: 4] <= bank_valid & ~bank_port;
+                quad_ret_sel1[4*c +: 4] <= bank_valid & bank_port;
+            end
         end
     end
 
@@ -65,7 +87,6 @@ module seq_bstore (
                 bank_row[8*q +: 8] <= req_row[8*q +: 8];
             end
             if (bank_valid[q]) begin
-                quad_ret_port[q] <= bank_port[q];
                 quad_ret_row[8*q +: 8] <= bank_row[8*q +: 8];
                 quad_ret_data[256*q +: 256] <= bank_data[256*q +: 256];
             end

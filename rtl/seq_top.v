@@ -178,8 +178,8 @@ module seq_top #(
     wire [3:0]    quad_req_port;
     wire [31:0]   quad_req_row;
     wire [255:0]  quad_req_wdata;
-    wire [3:0]    quad_ret_valid;
-    wire [3:0]    quad_ret_port;
+    wire [15:0]   quad_ret_sel0;
+    wire [15:0]   quad_ret_sel1;
     wire [31:0]   quad_ret_row;
     wire [1023:0] quad_ret_data;
 
@@ -197,8 +197,8 @@ module seq_top #(
         .quad_req_port  (quad_req_port),
         .quad_req_row   (quad_req_row),
         .quad_req_wdata (quad_req_wdata),
-        .quad_ret_valid (quad_ret_valid),
-        .quad_ret_port  (quad_ret_port),
+        .quad_ret_sel0  (quad_ret_sel0),
+        .quad_ret_sel1  (quad_ret_sel1),
         .quad_ret_row   (quad_ret_row),
         .quad_ret_data  (quad_ret_data),
         .line0_valid    (line0_valid),
@@ -217,8 +217,8 @@ module seq_top #(
         .quad_req_port  (quad_req_port),
         .quad_req_row   (quad_req_row),
         .quad_req_wdata (quad_req_wdata),
-        .quad_ret_valid (quad_ret_valid),
-        .quad_ret_port  (quad_ret_port),
+        .quad_ret_sel0  (quad_ret_sel0),
+        .quad_ret_sel1  (quad_ret_sel1),
         .quad_ret_row   (quad_ret_row),
         .quad_ret_data  (quad_ret_data)
     );

@@ -20,8 +20,8 @@ module seq_xbar (
     output wire [255:0]  quad_req_wdata,
 
     // QUAD RETURNS
-    input  wire [3:0]    quad_ret_valid,
-    input  wire [3:0]    quad_ret_port,
+    input  wire [15:0]   quad_ret_sel0,  // quad q to port 0, copy c at bit 4c+q
+    input  wire [15:0]   quad_ret_sel1,  // quad q to port 1, copy c at bit 4c+q
     input  wire [31:0]   quad_ret_row,
     input  wire [1023:0] quad_ret_data,  // 256 bits a quad
 
@@ -50,8 +50,6 @@ module seq_xbar (
             assign quad_req_row[8*q +: 8] = fetch_0[q] ? req0_line[9:2]
                                           : fetch_1[q] ? req1_line[9:2]
                                           : store_wr_line[9:2];
-            assign return_0[q] = quad_ret_valid[q] & ~quad_ret_port[q];
-            assign return_1[q] = quad_ret_valid[q] & quad_ret_port[q];
         end
     endgenerate
 
@@ -62,12 +60,22 @@ module seq_xbar (
     assign store_wr_ready = |write;
 
     // RETURNS IN PORT ORDER
+    // Copy 0 of the selects also gives the valid and the line number; copy c
+    // steers bank c's bits of the data.
+    assign return_0 = quad_ret_sel0[3:0];
+    assign return_1 = quad_ret_sel1[3:0];
     assign line0_valid = |return_0;
     assign line0_number = quad_line(return_0);
-    assign line0_data = quad_data(return_0);
     assign line1_valid = |return_1;
     assign line1_number = quad_line(return_1);
-    assign line1_data = quad_data(return_1);
+
+    genvar c;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : bank
+            assign line0_data[64*c +: 64] = bank_data(quad_ret_sel0[4*c +: 4], c);
+            assign line1_data[64*c +: 64] = bank_data(quad_ret_sel1[4*c +: 4], c);
+        end
+    endgenerate
 
     function [9:0] quad_line;
         input [3:0] select;
@@ -79,13 +87,14 @@ module seq_xbar (
         end
     endfunction
 
-    function [255:0] quad_data;
+    function [63:0] bank_data;
         input [3:0] select;
+        input integer k;
         begin
-            quad_data = ({256{select[0]}} & quad_ret_data[255:0])
-                      | ({256{select[1]}} & quad_ret_data[511:256])
-                      | ({256{select[2]}} & quad_ret_data[767:512])
-                      | ({256{select[3]}} & quad_ret_data[1023:768]);
+            bank_data = ({64{select[0]}} & quad_ret_data[64*k +: 64])
+                      | ({64{select[1]}} & quad_ret_data[256 + 64*k +: 64])
+                      | ({64{select[2]}} & quad_ret_data[512 + 64*k +: 64])
+                      | ({64{select[3]}} & quad_ret_data[768 + 64*k +: 64]);
         end
     endfunction
 
