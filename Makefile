@@ -84,8 +84,9 @@ cts: place
 # Detailed routing runs on more threads than the other stages. Its passes
 # are capped at ROUTE_LAST_PASS, which counts from 0; the router stops
 # earlier once it has no violation left. The thread count is part of the
-# stage's settings, so that a run repeats exactly.
-ROUTE_THREADS ?= 14
+# stage's settings, so that a run repeats exactly. At 12 threads the first
+# detailed route of this block peaked at 35.7 GB (runs/07).
+ROUTE_THREADS ?= 12
 ROUTE_LAST_PASS ?= 19
 route: cts
 	$(call run_stage,5_1_global_route,4_cts,$(ROUTE_INPUTS),5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl)
