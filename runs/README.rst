@@ -92,4 +92,14 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - 105 deck markers on a fifth of the die, 397 LVS shorts
      - 90,525 cells, 61.2% of the free area
 
+   * - 09-route-and-eco-trials
+     - 86256d7
+     - trials on run 07's databases: global route only, tree only, extraction, ECO repair without routing
+     - -205.9 at global route before repair (M2 0.65, M3 0.5); +0.6 after the ECO repairs, changed nets estimated
+     - -47,539 at global route before repair; 0 after the ECO repairs
+     - +10.9 / +5.0 after the ECO repairs
+     - 0 (every trial setting)
+     - n/a
+     - 493 cells changed by the ECO repairs
+
 The layout picture is ``layout.png``, the routed database of run 07.

@@ -1605,6 +1605,8 @@ module seq_tb;
   endtask
 
   // DIRECTED: EVENT EVERY CYCLE WITH THE STATUS LINK HELD
+  // The status flag rises at 2 free entries, so the held link keeps 9 events: the output register and all 8 queue
+  // entries. The ninth bundle posts its event as it leaves X and then holds in stage U, so dma0 takes 8 micro-ops.
   task automatic test_event_loop(int trip, int hold, int reads);
     clear_records();
     void'(put_bundle(0, 4'h1, 1'b0, 1'b1, slot_field(0, 0, 0, 0, 0, 0, 0, 26'h700), 48'd0, 48'd0, 48'd0));
@@ -1630,6 +1632,8 @@ module seq_tb;
     end
     step(hold - hold / 3);
     if (take_count[4] != 0) fail("status word taken while rtr_sts_ready was low");
+    if (take_count[0] != 8)
+      fail($sformatf("%0d dma0 micro-ops taken while the status link was held, expected 8", take_count[0]));
     if (!cfg_ready_seen_low) fail("rtr_cfg_ready stayed high while the status queue was full and a read waited");
     manual_ready[4] = 1'b1;
     wait_expected(400, "events with the status link held");
@@ -1873,10 +1877,17 @@ module seq_tb;
     step(4);
 
     // STOP right behind START reaches the aligner before the first bundle
+    // A status read every cycle behind it shows when idle returns. The fetch engine stops requesting in the STOP's
+    // cycle, so only the four lines of the first two cycles are in flight, and the sixth read is the first to find
+    // the sequencer idle. Requests that ran on to the end of the credits would hold idle back 4 more cycles.
     clear_records();
     expect_status(done_word(0, 0, 1, 0));
     send_start(14'(body_pc));
     push_flit({4'd6, 124'd0}, 1'b1, 1'b0);
+    for (int r = 0; r < 12; r++) begin
+      expect_loose(reply_word(0, 1'(r >= 5), 8'hC0 + 8'(r), 0), REPLY_LOOSE_MASK | 64'h2);
+      send_status_read(8'hC0 + 8'(r));
+    end
     wait_expected(200, "STOP before the first bundle");
     wait_quiet(32);
     for (int s = 0; s < 4; s++) expect_no_issue(s, 0, "STOP before the first bundle");
