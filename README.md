@@ -29,7 +29,7 @@ The block is **not signed off**. The RTL is frozen at commit 86256d7, and the be
 | scan | 8 chains balanced within one flop | 8 chains of 1,861 or 1,862 flops, shift simulation of the final netlist passes | `make scan-check`, runs/08-first-signoff.rst |
 | no unknown control output after reset | none | none in 400 cycles | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage, CI |
-| mutants | the sign-off's bar | 28 of 30, 18 of 20 control mutants caught; passes | signoff mutants, CI |
+| mutants | the sign-off's bar | 29 of 30, 18 of 20 control mutants caught at 58ca900; passes. The bench has since gained checks that catch two of the three survivors on hand-mutated copies; the third (the dma1 address unit's `stepping` stuck at 1) changes no port, since the register that it clocks then reloads its own value | signoff mutants, CI |
 
 ## Layout of the repository
 
@@ -53,7 +53,7 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 ## Commands
 
 - Test command (what CI runs): `make ci`
-- Flow: `make gds` (`make synth`, `make place`, `make route` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views (LEF, netlist, SPEF, GDS, and a Liberty model for each mode and corner)
+- Flow: `make gds` (`make synth`, `make place`, `make route`, `make eco` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views (LEF, netlist, SPEF, GDS, and a Liberty model for each mode and corner)
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
 - Model tests and cases: `python3 -m pytest -q model`, `python3 model/gen_cases.py`
 - Bench on RTL: `signoff run signoff/seq.toml --only bench`
