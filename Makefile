@@ -33,7 +33,7 @@ PLACE_INPUTS := $(COMMON) $(FLOW_SDC) flow/place.tcl flow/$(DESIGN)/regions.tcl
 CTS_INPUTS := $(COMMON) $(FLOW_SDC) flow/cts.tcl flow/$(DESIGN)/clock.tcl
 ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/global_route.tcl
 DETAIL_ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/detail_route.tcl
-ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco.tcl flow/parasitics.tcl
+ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco.tcl flow/parasitics.tcl
 FINAL_INPUTS := $(COMMON) $(FLOW_SDC) flow/final.tcl flow/parasitics.tcl
 GDS_INPUTS := $(SETUP) flow/gds.sh
 
@@ -95,10 +95,18 @@ route: cts
 # Timing ECO on the routed database: repairs read extracted parasitics, and
 # only the nets that they touch are routed again.
 eco: route
-	$(call run_stage,5_3_eco,5_route,$(ECO_INPUTS),5_3_eco.odb,env NUM_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl,$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
+	$(call run_stage,5_3_eco,5_route,$(ECO_INPUTS),5_3_eco.odb,sh -c "$(OPENROAD) flow/eco_extract.tcl && env NUM_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl",$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
 
+# ECO = 0 takes the final stage straight from the detailed route.
+ECO ?= 1
+ifeq ($(ECO),1)
+FINAL_SOURCE := 5_3_eco
 final: eco
-	$(call run_stage,6_final,5_3_eco,$(FINAL_INPUTS),6_final.odb,$(OPENROAD) flow/final.tcl)
+else
+FINAL_SOURCE := 5_route
+final: route
+endif
+	$(call run_stage,6_final,$(FINAL_SOURCE),$(FINAL_INPUTS),6_final.odb,env FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/final.tcl,$(FINAL_SOURCE))
 
 gds: final
 	$(call run_stage,6_gds,6_final,$(GDS_INPUTS),6_final.gds,env PYTHON_EXE=$(PYTHON_EXE) flow/gds.sh)

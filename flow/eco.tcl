@@ -41,19 +41,12 @@ proc net_pins {} {
   return $pins
 }
 
-# NET NAMES
-# The scan enable buffers and the SRAM clock buffers were created with their
-# output nets under their own names. SPEF and Verilog take such a net's
-# nodes for the instance's pins (STA-1652), so those nets are renamed before
-# the first extraction.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
-
-read_extracted $build_dir/5_route.spef
+# The routed wires' parasitics come from flow/eco_extract.tcl, since an
+# extraction in this session would drop the router's patches ahead of the
+# detailed route below. In run 10 that route found 1.1 million violations
+# a third of the way through its first pass (runs/10-second-route.rst).
+rename_instance_nets
+read_spef_corners $build_dir/5_route.spef
 report_stage_timing 5_3_eco.before
 set states_before [instance_states]
 set pins_before [net_pins]
@@ -118,7 +111,3 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $report_dir/5_3_eco.drc.rpt \
   -droute_end_iter $::env(ROUTE_LAST_PASS) -verbose 1
 save_stage 5_3_eco
-
-# REPORTS
-read_extracted $build_dir/5_3_eco.spef
-report_stage_timing 5_3_eco

@@ -1,8 +1,9 @@
 source flow/common.tcl
-load_stage 5_3_eco
+load_stage $::env(FINAL_SOURCE)
 source flow/parasitics.tcl
 set ::clock_tree_built 1
 read_constraints flow
+rename_instance_nets
 
 # FILL
 # Every row gap gets a filler cell. Decap cells are left out, since added
