@@ -88,7 +88,7 @@ The plan was reviewed before design work from the requirements and the plan alon
      - high
      - Descriptor pairs side by side in the top corners with a shared 12 um pin channel, address units south of them, and a region budget.
      - first placement run (region utilization, channel tracks)
-     - open: channels 675 nets against 715 (west) and 724 (east) tracks, 93 to 94%; address-unit strips 60% and crossbar 63.5% against about 42 to 50% elsewhere (runs/07)
+     - open: channels 675 nets against 715 (west) and 724 (east) tracks, 93 to 94%; address-unit strips 60.9% and 62.3% and crossbar 64.4% against 44.6 to 49.7% elsewhere (runs/10); the block still routes with 0 violations there (runs/10, runs/11)
 
    * - R12
      - ``mtx_uop_valid`` is high when ``rst_n`` falls. The output register clears one edge after the slot's reset copy, so the engine takes a micro-op that the reset discards.

@@ -81,3 +81,19 @@ The ECO stage reads the routed wires' parasitics (extracted and read for each co
    [INFO FLW-0020] ECO: 401 cells added, resized or moved; 440 nets to route again.
 
 The repairs time the changed nets with wire-load estimates (EST-0027), so the slack that they report is not a routed figure.
+
+The stage's detailed route then failed. Its first pass went from 0 violations at a fifth of the block to 1,124,547 at three tenths:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 20% with 0 violations.
+       Completing 30% with 1124547 violations.
+
+The stage was stopped there, and the final database of run 10 comes from the detailed route itself (``make gds ECO=0``), with no repair after routing. The extraction at the start of the stage, in the same session as that route, is the likely cause. A count of the wires' patch rectangles on run 10's routed database, before and after ``extract_parasitics`` in one session, read 170,885 and 0, so the extraction does drop the router's patches, and the route then works on wires without them. That this accounts for every one of the violations was not checked. The stage now extracts in a session of its own (flow/eco_extract.tcl) and reads the SPEF back; that version has not run.
+
+Final database
+--------------
+
+The final stage (fill, net renames, extraction read for each corner) and the GDS took 7 minutes. The final database holds 91,965 standard cells besides taps and fill (8.9% SLVT), 13,496 um2 of cells, 61.7% of the free area. Its timing in the flow's view equals that after detailed routing above: -112.4 ps and -8,227.7 ps TNS at SS, hold +13.2 / -4.0 ps at SS / FF. The whole sign-off of this database is run 11.

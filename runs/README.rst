@@ -102,4 +102,24 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - n/a
      - 493 cells changed by the ECO repairs
 
-The layout picture is ``layout.png``, the routed database of run 07.
+   * - 10-second-route
+     - 58ca900
+     - GDS (detailed route converged; ECO stage stopped, final from the detailed route)
+     - -6.2 placed, -11.5 after the tree, -18.4 at global route, -112.4 routed (extracted)
+     - -177 placed, -86 after the tree, -209 at global route, -8,228 routed
+     - +8.1 / -6.4 after the tree; +4.1 / -6.7 at global route; +13.2 / -4.0 routed
+     - 0
+     - 0 (router, after 7 passes)
+     - 91,965 cells, 13,496 um2, 61.7% of the free area
+
+   * - 11-second-signoff
+     - 58ca900
+     - whole sign-off of run 10
+     - -112.4 (sign-off, extracted)
+     - -8,642 (sign-off)
+     - met / -4.0 (sign-off, both modes)
+     - n/a
+     - 0 deck markers on a fifth of the die, LVS clean
+     - 13,496 um2, 61.7% of the free area
+
+The layout picture is ``layout.png``, the routed database of run 10.

@@ -8,7 +8,7 @@ It is one flat ASAP7 block with one clock `clk` at 850 MHz (1176 ps), 16 `fakera
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 86256d7, and the bench, coverage and mutants pass on it. The flow now runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The first pass to GDS (runs/07-first-route.rst) stops the detailed router after two passes, so its layout still has router violations, and the first whole sign-off run (runs/08-first-signoff.rst) fails on them and on the items listed there. Every open item, with its figure, is in `signoff/pending`. The block is flat, so its timing is flat by construction.
+The block is **not signed off**. The RTL was frozen at commit 86256d7 and changed once since, at 58ca900, for a reason from the first sign-off run (the specification lists it); the bench, coverage and mutants pass on it. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. In the second pass to GDS (runs/10-second-route.rst) the detailed router converged to 0 violations, and the second whole sign-off run (runs/11-second-signoff.rst) passes routing, DRC on the checked fifth of the die, LVS and IR drop. It fails on setup and hold, slew and the port-register skew, since the ECO stage that repairs timing after routing failed in that run and the final database came from the detailed route (`make gds ECO=0`). The ECO stage has been changed since and has not run. Every open item, with its figure, is in `signoff/pending`. The block is flat, so its timing is flat by construction.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -16,20 +16,21 @@ The block is **not signed off**. The RTL is frozen at commit 86256d7, and the be
 | fetch latency, every bank | at most 5 cycles | 4 | signoff bench, `+test=banks` |
 | fetch latency spread | 0 | 0 | signoff bench, `+test=banks` |
 | semaphore increment to dependent issue | at most 5 cycles | 5 (second waiter), 4 (first) | signoff bench, `+test=sem` |
-| setup at SS with 5% OCV, func | met | -126.5 ps, 919 endpoints (routed, no repair after routing) | runs/08-first-signoff.rst, RTL 86256d7 |
-| hold at SS and FF, both modes | met | -5.7 ps at FF, 30 endpoints, the worst at a bank write-data pin | runs/08-first-signoff.rst |
-| slew | Liberty's limits | 435 pins over at SS | runs/08-first-signoff.rst |
-| IR drop per rail | at most 3% | 0.87% VDD, 1.06% VSS, bump-fed | runs/08-first-signoff.rst |
-| routing, LVS, DRC | clean | 7,863 router-check markers; 397 LVS shorts; 105 deck markers of 6 rules on the checked fifth of the die | runs/08-first-signoff.rst |
-| power (TT, bench workload) | reported | 98.8 mW with the macros' added power | runs/08-first-signoff.rst |
-| SLVT share | at most 32% of cells | 11.6% of routed cells | `make vt-check`, runs/08-first-signoff.rst |
+| setup at SS with 5% OCV, func | met | -112.4 ps, 356 endpoints, -8.64 ns (routed, no repair after routing) | runs/11-second-signoff.rst, RTL 58ca900 |
+| hold at SS and FF, both modes | met | met at SS and TT; -4.0 ps at FF, 14 endpoints, the worst at a bank address pin | runs/11-second-signoff.rst |
+| port-register skew | the sign-off's limit (58.8 ps) | 73.7 ps at SS, 5 of 728 registers over | runs/11-second-signoff.rst |
+| slew | Liberty's limits | 333 pins over at SS, 27 at TT, 28 at FF | runs/11-second-signoff.rst |
+| IR drop per rail | at most 3% | 0.88% VDD, 1.07% VSS, bump-fed | runs/11-second-signoff.rst |
+| routing, LVS, DRC | clean | routing clean (0 violations, 0 shorts); LVS clean; DRC clean on the checked fifth of the die | runs/11-second-signoff.rst |
+| power (TT, bench workload) | reported | 96.1 mW with the macros' added power (68.0 mW in the macros) | runs/11-second-signoff.rst |
+| SLVT share | at most 32% of cells | 8.9% of routed cells | `make vt-check`, runs/11-second-signoff.rst |
 | signal routing M1 to M7 | M1 to M7 | M2 to M7 | floorplan check on the final database |
-| utilization | 52% of the free area at the start | 51.5% of 22,211 um2 before repair (CI placement); 61.2% at the final database | floorplan check |
+| utilization | 52% of the free area at the start | 51.5% of 22,211 um2 before repair (CI placement); 61.7% at the final database | floorplan check, runs/11-second-signoff.rst |
 | die | about 1.3:1 | 248.3 x 192.0 um (47,675 um2), 1.30:1 | specification, Floorplan |
-| scan | 8 chains balanced within one flop | 8 chains of 1,861 or 1,862 flops, shift simulation of the final netlist passes | `make scan-check`, runs/08-first-signoff.rst |
+| scan | 8 chains balanced within one flop | 8 chains of 1,865 or 1,866 flops, shift simulation of the final netlist passes | `make scan-check`, runs/11-second-signoff.rst |
 | no unknown control output after reset | none | none in 400 cycles | `make xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage, CI |
-| mutants | the sign-off's bar | 29 of 30, 18 of 20 control mutants caught at 58ca900; passes. The bench has since gained checks that catch two of the three survivors on hand-mutated copies; the third (the dma1 address unit's `stepping` stuck at 1) changes no port, since the register that it clocks then reloads its own value | signoff mutants, CI |
+| mutants | the sign-off's bar | passes; 29 of 30 and 18 of 20 control mutants caught at 58ca900, and in run 11 only one survivor is left (the dma1 address unit's `stepping` stuck at 1, which changes no port, since the register that it clocks then reloads its own value) | signoff mutants, CI, runs/11-second-signoff.rst |
 
 ## Layout of the repository
 
@@ -53,7 +54,7 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 ## Commands
 
 - Test command (what CI runs): `make ci`
-- Flow: `make gds` (`make synth`, `make place`, `make route`, `make eco` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views (LEF, netlist, SPEF, GDS, and a Liberty model for each mode and corner)
+- Flow: `make gds` (`make gds ECO=0` takes the final stage from the detailed route, as in run 10; `make synth`, `make place`, `make route`, `make eco` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views (LEF, netlist, SPEF, GDS, and a Liberty model for each mode and corner)
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
 - Model tests and cases: `python3 -m pytest -q model`, `python3 model/gen_cases.py`
 - Bench on RTL: `signoff run signoff/seq.toml --only bench`
