@@ -197,11 +197,11 @@ The tree is built from ``clk`` after placement by the flow's script (``flow/cts.
 
 - Buffers are LVT, the flops' flavor: BUFx12 at the root and BUFx4 to BUFx12 below it, with sinks clustered 20 at a time within 40 um. The tree's wires are estimated as M5 and routed on M4 to M7, with double spacing on the root nets.
 - The 64 clock gates are taken by the builder as sinks of their own and clocked ahead of the flops by the delay of their branches, so that gated and free flops meet at about the same latency.
-- The 20 SRAM clock pins are taken off the clock net before the tree is built, since the builder would otherwise put them on a tree of their own, clocked well ahead of the flops that read and write them. After the tree each SRAM gets a buffer of its own beside the nearest free leaf buffer, driven from that leaf's input, so that it is clocked at the leaf's latency without loading the leaf's flops.
+- The 20 SRAM clock pins are taken off the clock net before the tree is built, since the builder would otherwise put them on a tree of their own, clocked well ahead of the flops that read and write them. After the tree each SRAM gets a buffer of its own beside the nearest free leaf buffer, driven from the input of the buffer above that leaf, so that it takes a leaf's place without loading the leaf's flops. Its 25 fF pin at the end of its own wire is slower than a leaf, and one level higher it arrives at the mean of the free flops (runs/09, runs/10).
 - Port registers are timed against the mean arrival at the registers (``at_mean_arrival``), so that the port budgets hold with the tree in place, and the skew between port registers is judged by the sign-off command.
-- After the tree the constraints are read again with propagated clocks, and setup and hold are repaired at SS and FF, with 15 ps of hold margin after the tree and 10 ps after global routing.
+- After the tree the constraints are read again with propagated clocks, and setup and hold are repaired at SS and FF after the tree, after global routing and on the routed database (the ECO stage), each time with 5 ps of hold margin. A margin of 15 ps after the tree had buffered nearly every scan link (runs/07).
 
-The flow times one functional view with ``scan_en`` left free (``constraints/flow.sdc``), so that the scan enable's tree gets slew repair and the shift paths get hold repair with the same tree. Sign-off times ``func`` and ``shift`` apart, each with its own case analysis.
+The flow times one functional view with ``scan_en`` left free (``constraints/flow.sdc``), so that the scan enable's tree gets slew repair and the shift paths get hold repair with the same tree. Setup from ``scan_en`` is not repaired there, since sign-off holds the pin constant in both modes. Sign-off times ``func`` and ``shift`` apart, each with its own case analysis.
 
 Floorplan
 ---------
