@@ -75,3 +75,8 @@ What was not checked
 --------------------
 
 The DRC deck ran on 100 of the die's 500 windows, drawn by the run's seed; the other four fifths were not checked. The ASAP7 kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no devices. The SRAMs are black boxes with typical-only timing views, so paths through them, their power and the IR drop are estimates.
+
+Hand-off views
+--------------
+
+The views script (``flow/views.tcl``, one session for each corner) ran on run 07's final database, not yet on run 10's. It wrote the abstract LEF, the netlist, the SPEF, the GDS and a Liberty model for each mode at SS and FF. The first clock-to-output arc of the func models reads 229 / 250 ps (rise / fall) at SS and 148 / 154 ps at FF, so the fast model does not carry the slow delays.
