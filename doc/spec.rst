@@ -234,7 +234,7 @@ The RTL is frozen at commit 86256d7, the netlist that this derivation measured, 
 
 Changes after the freeze, each with its reason:
 
-- Return selects and rotate offset in copies. The first whole sign-off run (runs/08-first-signoff.rst) missed setup at SS by up to 126.5 ps on 919 endpoints, 703 of them from the quad return port and valid registers, whose two decoded selects a quad drove all 512 return multiplexer bits through a tree of buffers (about 840 ps from the clock to the first multiplexer, of the 1,176 ps period), and 64 from the rotate offset into the aligned bundle (108 ps short). The bundle store now registers the selects themselves, one copy for each bank of a quad (quad_ret_sel0 and quad_ret_sel1, 32 registers in place of 8), and the align unit keeps four copies of the offset, each steering a quarter of the 208-bit rotate. Both are kept through synthesis. The function is unchanged; synthesis gives 82,290 cells and 10,609 um2 against 82,773 and 10,645 um2 before, so the outline stands.
+- Return selects and rotate offset in copies (commit 58ca900). The first whole sign-off run (runs/08-first-signoff.rst) missed setup at SS by up to 126.5 ps on 919 endpoints, 703 of them from the quad return port and valid registers, whose two decoded selects a quad drove all 512 return multiplexer bits through a tree of buffers (about 840 ps from the clock to the first multiplexer, of the 1,176 ps period), and 64 from the rotate offset into the aligned bundle (108 ps short). The bundle store now registers the selects themselves, one copy for each bank of a quad (quad_ret_sel0 and quad_ret_sel1, 32 registers in place of 8), and the align unit keeps four copies of the offset, each steering a quarter of the 208-bit rotate. Both are kept through synthesis. The function is unchanged; synthesis gives 82,290 cells and 10,609 um2 against 82,773 and 10,645 um2 before, so the outline stands.
 
 Regions follow the data flow:
 
