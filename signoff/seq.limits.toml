@@ -79,3 +79,10 @@ max = 0
 [[goal]]
 figure = "bench_max_semaphore_wake_cycles"
 max = 5
+
+# OUTLINE AT RTL FREEZE
+# 52% starting utilization of the core area that macros, halos and the
+# keep-out leave, at 1.30:1: die 248.346 x 191.97 um.
+[[goal]]
+figure = "die_area_um2"
+max = 47700
