@@ -41,7 +41,11 @@ module seq_lineq (
 
     // BACKING STORE
     reg  [DEPTH*WIDTH-1:0] entry;
-    reg  [DEPTH-1:0]      read_ptr;     // one-hot
+    // The read pointer is kept in one one-hot copy for each group of two
+    // parcels and one for the line number, so that each copy selects its
+    // own 32-bit slice of the entries rather than all 266 bits.
+    localparam COPIES = GROUPS + 1;
+    reg  [COPIES*DEPTH-1:0] read_ptr;   // one-hot, COPIES copies
     reg  [DEPTH-1:0]      write_ptr;    // one-hot
     reg  [3:0]            count;
 
@@ -72,20 +76,27 @@ module seq_lineq (
     end
 
     // OLDEST TWO LINES BEHIND THE WINDOW
-    wire [DEPTH-1:0]      read_ptr_1 = {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]};
-    wire [DEPTH-1:0]      read_ptr_2 = {read_ptr[DEPTH-3:0], read_ptr[DEPTH-1:DEPTH-2]};
-    reg  [WIDTH-1:0]      stored0;
-    reg  [WIDTH-1:0]      stored1;
+    // Bit n of an entry is read through the pointer copy of its slice: data
+    // bits of parcels 2g and 2g+1 through copy g, the line number through
+    // copy GROUPS.
+    wire [WIDTH-1:0]      stored0;
+    wire [WIDTH-1:0]      stored1;
 
-    integer i;
-    always @(*) begin
-        stored0 = {WIDTH{1'b0}};
-        stored1 = {WIDTH{1'b0}};
-        for (i = 0; i < DEPTH; i = i + 1) begin
-            stored0 = stored0 | ({WIDTH{read_ptr[i]}} & entry[WIDTH*i +: WIDTH]);
-            stored1 = stored1 | ({WIDTH{read_ptr_1[i]}} & entry[WIDTH*i +: WIDTH]);
+    genvar n;
+    generate
+        for (n = 0; n < WIDTH; n = n + 1) begin : read
+            localparam C = (n >= 256) ? GROUPS : n / 32;
+            wire [DEPTH-1:0] ptr = read_ptr[DEPTH*C +: DEPTH];
+            wire [DEPTH-1:0] ptr_1 = {ptr[DEPTH-2:0], ptr[DEPTH-1]};
+            wire [DEPTH-1:0] bits;
+            genvar e;
+            for (e = 0; e < DEPTH; e = e + 1) begin : bit_of
+                assign bits[e] = entry[WIDTH*e + n];
+            end
+            assign stored0[n] = |(ptr & bits);
+            assign stored1[n] = |(ptr_1 & bits);
         end
-    end
+    endgenerate
 
     wire                  stored_one = |count;
     wire                  stored_two = |count[3:1];
@@ -237,18 +248,35 @@ module seq_lineq (
     end
 
     // POINTERS AND COUNT
+    // Each read pointer copy is a kept block of its own, since synthesis
+    // merges equal flops of one block.
+    genvar c;
+    generate
+        for (c = 0; c < COPIES; c = c + 1) begin : ptr_copy
+            wire [DEPTH-1:0] ptr = read_ptr[DEPTH*c +: DEPTH];
+            wire [DEPTH-1:0] ptr_1 = {ptr[DEPTH-2:0], ptr[DEPTH-1]};
+            wire [DEPTH-1:0] ptr_2 = {ptr[DEPTH-3:0], ptr[DEPTH-1:DEPTH-2]};
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst_q || flush) begin
+                    read_ptr[DEPTH*c +: DEPTH] <= {{DEPTH-1{1'b0}}, 1'b1};
+                end else begin
+                    case (taken_now)
+                        2'd1: read_ptr[DEPTH*c +: DEPTH] <= ptr_1;
+                        2'd2: read_ptr[DEPTH*c +: DEPTH] <= ptr_2;
+                        default: read_ptr[DEPTH*c +: DEPTH] <= ptr;
+                    endcase
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (rst_q || flush) begin
-            read_ptr <= {{DEPTH-1{1'b0}}, 1'b1};
             write_ptr <= {{DEPTH-1{1'b0}}, 1'b1};
             count <= 4'd0;
         end else begin
             count <= pop[1] ? count_fill[11:8] : pop[0] ? count_fill[7:4] : count_fill[3:0];
-            case (taken_now)
-                2'd1: read_ptr <= read_ptr_1;
-                2'd2: read_ptr <= read_ptr_2;
-                default: read_ptr <= read_ptr;
-            endcase
             case (writes)
                 2'd1: write_ptr <= write_ptr_1;
                 2'd2: write_ptr <= write_ptr_2;
