@@ -1,0 +1,767 @@
+Siguniang-SEQ integration notes
+===============================
+
+Siguniang-SEQ, the VLIW bundle sequencer of the compute tile, is placed once in every tile. The chip has 64 tiles, so the block is placed 64 times from one set of views. It is a flat ASAP7 hard block with one clock ``clk`` at 850 MHz (1176 ps) and a scan shift mode at 100 MHz. Its neighbours are the tile router on the north edge, the DMA engine on the west edge, which abuts the block, the matrix and vector engines on the east edge, which sit across the tile, and the tile's test controller on the south edge. The block takes its supply from the tile's bumps over it, through its own M8 and M9 straps. Port, packet and status formats are in the interface document (Siguniang-SEQ interface) and are not repeated here.
+
+The block is not signed off. The views and figures below come from the routed database of run 10 (RTL 58ca900), its sign-off in run 11 and the draft readback of its views in run 12. The views that go to the tile will be written from the final database of the timing closure, which changes the line queue's RTL and the clock tree, and that run has not been made. Every figure names its run, and each figure marked runs/10, runs/11 or runs/12 is to be replaced by the closure run's figure. For these notes only the pin table script was run, on run 10's abstract. Nothing was timed or extracted for them.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 248.346 x 191.97 um (47,675 um2), origin at the lower left corner
+   * - placement grid
+     - 4,599 sites by 711 rows of the ASAP7 7.5-track library (0.054 x 0.27 um)
+   * - core
+     - 244.026 x 187.65 um, 2.16 um inside the die on every side
+   * - orientation of the views
+     - R0, with the DMA pins on the west edge and the matrix and vector pins on the east edge
+   * - routing blockage
+     - M1 to M7 over the whole die, less the keep-out
+   * - supply pins
+     - M8 and M9 straps (see Power)
+   * - macros
+     - 16 ``fakeram_256x64`` banks along the south edge, 4 ``fakeram7_64x256`` descriptor macros in the two north corners
+
+No standard cell, row or macro lies within 2.16 um of the die edge, and the M8 and M9 straps stop about 2.16 um inside it. Only the signal pins reach the edge itself.
+
+The documents in this repository do not state the tile floorplan: where in the tile the block is placed, whether some tiles hold it mirrored, or how far the matrix and vector engines are from its east edge. What the outline and pins allow is the following:
+
+- The block is designed for the R0 orientation, with the DMA engine to its west, the matrix and vector engines to its east and the router to its north. If a tile is placed mirrored on the chip, the block mirrors with it and its supply straps move against the bump pattern assumed for IR drop (see Power). Only the R0 placement was analysed.
+- The outline is a whole number of sites and rows, so the block can sit on the tile's placement grid with its edges on site and row boundaries.
+- The abstract leaves M8 and M9 open between the supply straps. The block's SPEF and IR analysis contain no tile wiring, so any wiring that the tile places over the block is not in the block's figures.
+
+West edge abutment
+~~~~~~~~~~~~~~~~~~
+
+The DMA engine abuts the west edge. Abutment needs the following from the engine and the tile:
+
+- The engine's 208 DMA pins must meet the block's pins on M4 at the same y positions (see Pin map). The block's pins are 0.024 um wide, two M4 tracks (0.096 um) apart, and reach 0.084 um into the block from its edge. The two slots' pins are interleaved. Where the engine's pins cannot match these positions, the tile must leave a routing channel between the two blocks.
+- The pin positions are chosen by the pin placer at floorplan, inside the west edge's region (y = 2.16 to 141.01 um, below the descriptor macros). They can move when the netlist changes, so the engine must take them from the closure run's abstract. The flow has no fixed pin map for this edge.
+- The engine's registers at the DMA pins should be clocked at the mean arrival at the block's registers, because the west budget of 470 ps, the smallest of the three functional edges, counts from that edge (see Port timing).
+- DRC across the abutment is the tile's check. The block's DRC ran on one fifth of its own die and never with a neighbour (runs/11).
+
+Pin map
+-------
+
+The tables below were generated from run 10's abstract (``build/run10/views/seq_top.lef``) by ``tclsh tests/views/pin_table.tcl LEF``, and will be generated again from the closure run's abstract. Positions are the centres of the pin shapes in um from the die's lower left corner, in y on the west and east edges and in x on the north and south edges. Groups on one edge can interleave, so a group's span can overlap its neighbours'. The exact shape of every pin is in the abstract. Run 10's abstract has 696 signal pins: 197 on the north edge and 19 on the south edge on M5, 208 on the west edge and 272 on the east edge on M4.
+
+.. list-table:: Signal pins by group
+   :header-rows: 1
+
+   * - group
+     - direction
+     - edge
+     - layer
+     - pins
+     - from (um)
+     - to (um)
+   * - ``rtr_cfg_data``
+     - input
+     - N
+     - M5
+     - 128
+     - 108.444
+     - 126.972
+   * - ``rtr_sts_data``
+     - output
+     - N
+     - M5
+     - 64
+     - 108.732
+     - 127.260
+   * - ``rtr_sts_valid``
+     - output
+     - N
+     - M5
+     - 1
+     - 112.284
+     - 112.284
+   * - ``rtr_sts_ready``
+     - input
+     - N
+     - M5
+     - 1
+     - 117.948
+     - 117.948
+   * - ``rtr_cfg_valid``
+     - input
+     - N
+     - M5
+     - 1
+     - 122.268
+     - 122.268
+   * - ``rtr_cfg_ready``
+     - output
+     - N
+     - M5
+     - 1
+     - 123.036
+     - 123.036
+   * - ``rtr_cfg_last``
+     - input
+     - N
+     - M5
+     - 1
+     - 127.164
+     - 127.164
+   * - ``dma1_uop_data``
+     - output
+     - W
+     - M4
+     - 96
+     - 83.484
+     - 103.356
+   * - ``dma1_sem_valid``
+     - input
+     - W
+     - M4
+     - 1
+     - 92.124
+     - 92.124
+   * - ``dma1_sem_index``
+     - input
+     - W
+     - M4
+     - 5
+     - 92.220
+     - 92.604
+   * - ``dma0_uop_valid``
+     - output
+     - W
+     - M4
+     - 1
+     - 92.700
+     - 92.700
+   * - ``dma0_uop_ready``
+     - input
+     - W
+     - M4
+     - 1
+     - 92.796
+     - 92.796
+   * - ``dma0_uop_data``
+     - output
+     - W
+     - M4
+     - 96
+     - 92.892
+     - 102.012
+   * - ``dma0_sem_valid``
+     - input
+     - W
+     - M4
+     - 1
+     - 102.108
+     - 102.108
+   * - ``dma0_sem_index``
+     - input
+     - W
+     - M4
+     - 5
+     - 102.204
+     - 102.588
+   * - ``dma1_uop_ready``
+     - input
+     - W
+     - M4
+     - 1
+     - 103.164
+     - 103.164
+   * - ``dma1_uop_valid``
+     - output
+     - W
+     - M4
+     - 1
+     - 103.260
+     - 103.260
+   * - ``vec_uop_data``
+     - output
+     - E
+     - M4
+     - 128
+     - 85.980
+     - 111.996
+   * - ``vec_uop_valid``
+     - output
+     - E
+     - M4
+     - 1
+     - 86.076
+     - 86.076
+   * - ``vec_uop_ready``
+     - input
+     - E
+     - M4
+     - 1
+     - 86.172
+     - 86.172
+   * - ``mtx_sem_index``
+     - input
+     - E
+     - M4
+     - 5
+     - 92.892
+     - 93.276
+   * - ``mtx_sem_valid``
+     - input
+     - E
+     - M4
+     - 1
+     - 93.372
+     - 93.372
+   * - ``mtx_uop_data``
+     - output
+     - E
+     - M4
+     - 128
+     - 93.468
+     - 105.660
+   * - ``mtx_uop_ready``
+     - input
+     - E
+     - M4
+     - 1
+     - 105.756
+     - 105.756
+   * - ``mtx_uop_valid``
+     - output
+     - E
+     - M4
+     - 1
+     - 105.852
+     - 105.852
+   * - ``vec_sem_index``
+     - input
+     - E
+     - M4
+     - 5
+     - 105.948
+     - 106.332
+   * - ``vec_sem_valid``
+     - input
+     - E
+     - M4
+     - 1
+     - 106.428
+     - 106.428
+   * - ``scan_in``
+     - input
+     - S
+     - M5
+     - 8
+     - 16.044
+     - 217.452
+   * - ``scan_out``
+     - output
+     - S
+     - M5
+     - 8
+     - 17.052
+     - 218.460
+   * - ``rst_n``
+     - input
+     - S
+     - M5
+     - 1
+     - 123.180
+     - 123.180
+   * - ``clk``
+     - input
+     - S
+     - M5
+     - 1
+     - 124.188
+     - 124.188
+   * - ``scan_en``
+     - input
+     - S
+     - M5
+     - 1
+     - 125.196
+     - 125.196
+
+.. list-table:: South edge pins
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - layer
+     - x (um)
+   * - ``scan_in[0]``
+     - input
+     - M5
+     - 16.044
+   * - ``scan_out[0]``
+     - output
+     - M5
+     - 17.052
+   * - ``scan_in[1]``
+     - input
+     - M5
+     - 44.796
+   * - ``scan_out[1]``
+     - output
+     - M5
+     - 45.804
+   * - ``scan_in[2]``
+     - input
+     - M5
+     - 73.596
+   * - ``scan_out[2]``
+     - output
+     - M5
+     - 74.604
+   * - ``scan_in[3]``
+     - input
+     - M5
+     - 102.348
+   * - ``scan_out[3]``
+     - output
+     - M5
+     - 103.356
+   * - ``rst_n``
+     - input
+     - M5
+     - 123.180
+   * - ``clk``
+     - input
+     - M5
+     - 124.188
+   * - ``scan_en``
+     - input
+     - M5
+     - 125.196
+   * - ``scan_in[4]``
+     - input
+     - M5
+     - 131.148
+   * - ``scan_out[4]``
+     - output
+     - M5
+     - 132.156
+   * - ``scan_in[5]``
+     - input
+     - M5
+     - 159.900
+   * - ``scan_out[5]``
+     - output
+     - M5
+     - 160.908
+   * - ``scan_in[6]``
+     - input
+     - M5
+     - 188.700
+   * - ``scan_out[6]``
+     - output
+     - M5
+     - 189.708
+   * - ``scan_in[7]``
+     - input
+     - M5
+     - 217.452
+   * - ``scan_out[7]``
+     - output
+     - M5
+     - 218.460
+
+.. list-table:: Signal pin shapes
+   :header-rows: 1
+
+   * - layer
+     - width x height (um)
+   * - M5
+     - 0.024 x 0.096
+   * - M4
+     - 0.084 x 0.024
+
+Port timing
+-----------
+
+Every functional input and output is registered next to its pin, and no path runs from an input pin to an output pin without a register. The budgets below are the tile's share of the period at each edge, outside the block. Both modes count them from the clock edge as it arrives at the block's registers on average, not from the ``clk`` pin. The constraints call ``at_mean_arrival clk`` from the sign-off command's SDC library, which sets every input and output delay against a register clock pin whose arrival is the mean. The written SDC views name that pin (``u_loop.end_line[13]$_SDFFE_PP0P_/CLK`` in run 10's func view), so they can be read only with the block's netlist. The mean arrival for each corner is in Clock.
+
+.. list-table:: Functional mode (1176 ps)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - maximum input and output delay (ps)
+     - share of the period
+     - minimum delay (ps)
+     - left to the block (ps)
+   * - N
+     - ``rtr_*``
+     - 530
+     - 45%
+     - 0
+     - 611
+   * - E
+     - ``mtx_*``, ``vec_*``
+     - 590
+     - 50%
+     - 0
+     - 551
+   * - W
+     - ``dma*``
+     - 470
+     - 40%
+     - 0
+     - 671
+   * - S
+     - ``scan_in``, ``scan_out``
+     - 470.4
+     - 40%
+     - 0
+     - 670.6
+   * - S
+     - ``rst_n``
+     - 470.4, and at most 1176 from the pin to the synchronizer, clock latency ignored
+     - 40%
+     - no hold or removal check
+     - 
+   * - S
+     - ``scan_en``
+     - none, held at 0
+     - 
+     - 
+     - 
+
+"Left to the block" is the period less the budget and less 35 ps of setup uncertainty. A tile register that is clocked later than the mean arrival loses the difference from an input's budget and from an output's hold margin. One clocked earlier loses it from an output's budget and from an input's hold margin.
+
+.. list-table:: Shift mode (10 ns)
+   :header-rows: 1
+
+   * - ports
+     - maximum input and output delay (ps)
+     - minimum delay (ps)
+   * - every ``rtr_*``, ``dma*``, ``mtx_*``, ``vec_*`` and ``scan_*`` port
+     - 4,000 (40%)
+     - 0
+   * - ``rst_n``
+     - 4,000, and at most 10,000 from the pin to the synchronizer
+     - no hold or removal check
+   * - ``scan_en``
+     - none, held at 1
+     - 
+
+The sign-off applies the same terms in both modes: 35 ps of setup and 10 ps of hold uncertainty, derates of 0.95 and 1.05 on cells and wires, 0.90 and 1.10 on the SRAM macros, a ``BUFx4_ASAP7_75t_R`` driving every input including ``clk``, and 5 fF on every output. The timing models carry no driving cell (see Hand-off views), so the tile's own drivers and loads are timed against the models' tables.
+
+Clock
+-----
+
+``clk`` enters at one M5 pin in the middle of the south edge. The tree inside the block is built after placement from LVT buffers and reaches 14,948 register clock pins, those of the 14,928 flops and the 20 SRAMs (runs/11). Its 64 clock gates sit ahead of the gated flops, and SRAM clocks are not gated. The same tree serves both modes, and the sign-off reports the same arrivals in ``shift`` as in ``func`` (runs/11).
+
+.. list-table:: Clock of the routed block, func
+   :header-rows: 1
+
+   * - corner
+     - mean arrival at the registers (ps)
+     - latest port register (ps)
+     - port-register skew (ps), at most 58.8
+     - ``clk`` insertion in the model, earliest rise / fall (ps)
+     - ``clk`` insertion in the model, latest rise / fall (ps)
+   * - SS
+     - 353.1 (runs/11)
+     - 426.8 (runs/11)
+     - 73.7, 5 of 728 registers over (runs/11)
+     - 248.3 / 260.9 (runs/12)
+     - 394.0 / 428.5 (runs/12)
+   * - TT
+     - 261.2 (runs/11)
+     - 325.1 (runs/11)
+     - 63.9, 1 over (runs/11)
+     - 189.0 / 197.8 (runs/12)
+     - 309.7 / 331.9 (runs/12)
+   * - FF
+     - 210.5 (runs/11)
+     - 268.9 (runs/11)
+     - 58.4, none over (runs/11)
+     - 154.5 / 161.2 (runs/12)
+     - 261.0 / 277.0 (runs/12)
+
+The mean arrival and the port-register skew come from the sign-off report of run 11 on run 10's database. The port-register skew is the distance of the latest of the 728 registers that the sign-off counts as port registers from the mean, and its limit is 5% of the period (500 ps in shift). The latest one at every corner is a bank return data register (``quad_ret_data[706]``). The model's insertion delays come from the func models of the draft readback (runs/12), written from the same database. The worst clock slew at a register clock pin was 38.9 ps at TT, within the 60 ps limit (runs/11).
+
+For the tile's tree, the block's ``clk`` pin should be taken as a sink whose insertion delay is the mean arrival above, because the port budgets count from it. The mean arrival falls from 353.1 ps at SS to 210.5 ps at FF (runs/11). Where the tile's own latency to the registers next to the block scales differently between corners, the difference at each corner comes out of the budgets and hold margins as described in Port timing. The model must be timed with a propagated clock. With an ideal clock at the tile, the timer shifted the clock at the model's pin by the model's insertion delay (runs/12).
+
+The flow's clock tree has changed for the closure run, and every figure in the table will be updated from that run. The builder now balances levels across the clock gates. After the tree, strings of ``BUFx2_ASAP7_75t_L`` delay buffers, in steps of 20 ps, bring every register clock pin (free and gated flops and SRAMs) within a 40 ps window below the latest one at SS. Because the balancing only adds delay to early branches, the mean arrival is expected to move toward the latest. The closure run's figures do not exist yet.
+
+Power
+-----
+
+The block's supply pins are its M8 and M9 straps, 1.6 um wide. Each rail has one strap every 10.8 um on each layer, and the two rails are 5.4 um apart. The M8 straps run east to west across the core and the M9 straps north to south. Below them the block's own grid runs through M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps cross the macros' M4 supply pins. The table was generated from run 10's abstract together with the pin map.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - net
+     - layer
+     - direction
+     - straps
+     - width (um)
+     - pitch (um)
+     - first centre (um)
+     - last centre (um)
+     - extent (um)
+   * - VDD
+     - M8
+     - east-west
+     - 17
+     - 1.600
+     - 10.800
+     - 9.560
+     - 182.360
+     - x 2.16 to 246.186
+   * - VDD
+     - M9
+     - north-south
+     - 22
+     - 1.600
+     - 10.800
+     - 9.560
+     - 236.360
+     - y 2.151 to 189.819
+   * - VSS
+     - M8
+     - east-west
+     - 18
+     - 1.600
+     - 10.800
+     - 4.160
+     - 187.760
+     - x 2.16 to 246.186
+   * - VSS
+     - M9
+     - north-south
+     - 23
+     - 1.600
+     - 10.800
+     - 4.160
+     - 241.760
+     - y 2.151 to 189.819
+
+The IR analysis assumes the tile's bump array over the block, in the block's own coordinates:
+
+- VDD bumps at (12.5 + 50 i, 12.5 + 50 j) um and VSS bumps at (37.5 + 50 i, 37.5 + 50 j) um from the die's lower left corner, each rail on a 50 um grid and the two rails staggered by 25 um, with 16 um pads. Over the die that is 20 bumps of each rail (i = 0 to 4, j = 0 to 3).
+- Each pad feeds the M9 straps of its rail that run under it, at three points 6 um apart along each strap. The sign-off configuration holds 96 such points for VDD and 88 for VSS, written by ``flow/power_sources.tcl``.
+
+A tile that places the bumps at another offset from the block's origin, or mirrors the block, changes these sources, and the IR drop below does not cover it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - static IR drop, bump-fed
+     - 0.88% on VDD and 1.07% on VSS, against 3% per rail (runs/11)
+   * - power at TT in the bench's workload
+     - 96.1 mW, of which 68.0 mW in the 20 macros (runs/11)
+   * - power added for each bank (``fakeram_256x64``)
+     - 0.58 mW on top of its Liberty power, 3 mW in all at full rate
+   * - power added for each descriptor macro (``fakeram7_64x256``)
+     - 2.58 mW on top of its Liberty power, 5 mW in all at full rate
+
+Each macro's Liberty power in the workload is about 2.42 mW (runs/08), and the sign-off adds the rest to reach 3 mW for a bank and 5 mW for a descriptor macro, the full-rate figures used for IR. The macros' power and the IR drop therefore rest on typical-only SRAM views and are estimates. The block's IR drop was analysed with ideal sources at the straps, so the drop in the tile's grid, the bumps and the package adds to it. How the IR limit is shared between the tile and the block is not set in this repository.
+
+Keep-out
+--------
+
+The south-east corner of the die, x = 234.346 to 248.346 um and y = 0 to 14 um, is kept free for the tile's thermal and process monitor on every layer up to M7. It holds no row, standard cell, pin or wire of the block on M1 to M7, and the abstract's obstructions leave exactly this square open. The floorplan check's keep-out items (empty, blocked to routing and to placement) pass on the final database (runs/11).
+
+Above the keep-out the block's supply straps cross it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - strap over the keep-out (um)
+   * - VSS
+     - M8
+     - y = 3.36 to 4.96
+   * - VDD
+     - M8
+     - y = 8.76 to 10.36
+   * - VDD
+     - M9
+     - x = 235.56 to 237.16
+   * - VSS
+     - M9
+     - x = 240.96 to 242.56
+
+The keep-out lies on the die's south and east edges, so the monitor's wiring can reach it on M1 to M7 from outside the block on those two sides. Its north and west sides face the block's obstructions. The floorplan keeps the east pins at least 2 um above the keep-out (from y = 16 um) and the scan pins at least 2 um west of it (to x = 232.346 um). The block's SPEF holds nothing in the keep-out, so coupling between the monitor's wiring and the block's wires along its edges is not in the block's figures.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin. It enters a two-flop synchronizer that asserts at once and releases at the second rising edge, and every unit takes a registered copy of the synchronized reset. The path from the pin is bounded to one period (1176 ps in ``func``, 10 ns in ``shift``) with clock latency ignored, and no removal check is made, since the synchronizer makes the release safe at any time. The tile can therefore drive ``rst_n`` asynchronously to ``clk``.
+
+The block has one clock domain, so a reset of the block resets all of it. It clears every control register and valid bit, the loop enables and counts, the live streams, the semaphore counts, the wait lists, the slot queues and the status queue. The bundle store and the descriptors keep their contents. The engines' semaphore increments for micro-ops issued before the reset can still arrive after it and are counted, so the block may be reset alone only in a drained tile.
+
+Edges are counted from the release, and edge 1 is the first rising edge of ``clk`` at which ``rst_n`` is seen high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - during reset
+     - first transfer after release
+   * - ``rtr_cfg_ready``
+     - low from the first edge after ``rst_n`` falls
+     - high after edge 4, so the first flit is taken at edge 5
+   * - ``rtr_sts_valid``
+     - low from the first edge after ``rst_n`` falls
+     - with the first status word
+   * - ``*_uop_valid``
+     - low from the first edge after ``rst_n`` falls
+     - with the first micro-op of a program
+   * - ``*_sem_valid``
+     - ignored
+     - an increment seen at edge 4 or later counts
+
+A transfer at the first edge after ``rst_n`` falls still completes. After every reset the configuration unit discards flits up to and including the next flit with ``rtr_cfg_last``, so the router must send a one-flit NOP first. If the reset fell inside a packet, the NOP ends the discard and the rest of that packet is lost. If not, the NOP itself is discarded. Either way the first packet after the NOP is decoded. The interface document (Siguniang-SEQ interface, Reset) is the reference for these rules.
+
+Scan
+----
+
+Every flop of the block except the reset synchronizer's two is a scan flop, in 8 chains balanced within one flop and ordered by placement. Each chain has its own ``scan_in`` and ``scan_out`` pin on the south edge, under the chain's slice of the block, from west to east (see Pin map). Shift runs at 100 MHz with ``scan_en`` high. The chains are inserted in layout, so the RTL ties ``scan_out`` low and only the netlist has the chains.
+
+.. list-table:: Chains of run 10 (runs/12)
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,865
+     - inverted
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 1,866
+     - true
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 1,866
+     - true
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 1,866
+     - true
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 1,865
+     - inverted
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 1,866
+     - true
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 1,866
+     - true
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,866
+     - true
+
+The scan flops are the kit's SDFH cells, which have only a QN output, and each flop's QN drives the next flop's SI. The data therefore inverts at every link, so a chain of odd length inverts from ``scan_in`` to ``scan_out`` and the state of each flop alternates in polarity along the chain. The pattern tool must take each flop's polarity from its place in the chain order.
+
+- ``scan_en`` is active high. It drives the SE pins of all 14,926 scan flops and the SE pins of the 64 clock gates, each without inversion (runs/12). On a clock gate SE is the test enable, which passes the clock while it is high, so every gated flop shifts. With ``scan_en`` low in capture, the clock gates follow their functional enables.
+- The reset synchronizer's two flops (``u_reset_sync.stage1`` and ``rst_sync``) are outside the chains. Their output follows ``rst_n`` alone, so ``rst_n`` must be held steady through shift and capture. The project's shift and capture testbenches hold it high.
+- The 20 SRAM macros are not scanned and are black boxes to the chains, and the block has no memory BIST. Registers that capture from the macros' outputs (the quad return registers, for example) see only what the pattern tool's model of the macros gives them.
+- The time that ``scan_en`` takes to settle across its 14,990 SE pins is not reported, because both modes hold it constant and the models have no arc for it. The test controller must allow for it between shift and capture.
+
+``make views`` writes the scan description (``seq_top_scan.txt``), which gives the polarity of ``scan_en`` at every SE pin, each chain's ports, length and polarity, the flops and macros outside the chains with the reason for each, and the order of every chain from its ``scan_in``. It is traced from the delivered netlist, and it fails when an SE pin does not come from ``scan_en`` without inversion or when a flop stays outside the chains for no known reason. The shift simulation of run 10's final netlist flushed all 8 chains (runs/11).
+
+In the closure run the chains are stitched again after the clock tree, so that the flops of one clock leaf follow each other. Each chain keeps its flops and its first and last flop, so lengths and polarities should stay as above, but the order changes. The scan description of the closure run's views is the one to use.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final database into ``$(BUILD_DIR)/views``, and ``make views-check`` reads them back against that database. The draft set in ``build/run10/views`` was written from run 10's database to test the scripts (runs/12). The set for the tile will be written from the closure run's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``seq_top.lef``
+     - abstract with the size, 696 signal pins, supply straps on M8 and M9, obstructions on M1 to M7 over the die less the keep-out
+   * - ``seq_top.v``
+     - netlist without fill, tap and decap cells
+   * - ``seq_top_physical.v``
+     - netlist with fill and tap cells and supply connections
+   * - ``seq_top.gds``
+     - layout, with fill
+   * - ``seq_top_SS.spef``, ``seq_top_TT.spef``, ``seq_top_FF.spef``
+     - parasitics of the routed block, one file under three names, since the kit has one extraction rules set
+   * - ``seq_top_func.sdc``, ``seq_top_shift.sdc``
+     - the block's constraints for each mode, with the driving cells
+   * - ``seq_top_func_SS.lib``, ``_TT``, ``_FF``
+     - timing models in ``func``, one for each corner, written without driving cells
+   * - ``seq_top_shift_SS.lib``, ``_TT``, ``_FF``
+     - timing models in ``shift``
+   * - ``seq_top_scan.txt``
+     - scan description
+   * - ``README.txt``
+     - the database and commit that the views come from, and the script that made each file
+
+The readback compares the abstract's pins with the database rectangle by rectangle, checks that every signal pin touches the die's edge, that the supply pins lie on M8 and M9 only and that the obstructions cover M1 to M7 exactly but for the keep-out. It passed on run 10's views (runs/12). It also times 7 inputs and 7 outputs through the models in a tile netlist and compares them with the block.
+
+The views have these known limits:
+
+- A model holds one clock-to-output value for each output arc, the latest. The tile's hold check at an output therefore sees data 28.0 to 69.5 ps later than the block's earliest at SS and 14.9 to 41.2 ps later at FF (runs/12, 7 outputs). This is optimistic for hold at the tile. Until the models carry the earliest value, hold on the paths from the block's outputs should be timed with the block's netlist and SPEF.
+- The models are written as the timer measures them, without derates, uncertainty or driving cells. Against the block with the sign-off's derates and drivers they ask 57 to 62 ps less hold at SS, 34 to 37 ps at TT and 24 to 26 ps at FF, and give a latest clock-to-output 52 to 62 ps earlier at SS. Setup differs by -16 to +9 ps (runs/12). The tile applies its own derates and clock driver to the model, which recovers part of this. How much was not measured.
+- Input setup and hold in the models equal the block's figures under the same conditions to 0.1 ps at every corner, and the latest clock-to-output lies 11.8 to 14.7 ps above the block's at SS, 8.3 to 9.1 ps at TT and 6.2 to 6.6 ps at FF (runs/12). Only 14 ports were compared, all in ``func``. The shift models were read and timed but not compared with the block.
+- ``scan_en`` has no arc, since both modes hold it constant. ``rst_n`` has a setup arc only. The 11 outputs ``rtr_sts_data[63]`` and ``rtr_sts_data[59:50]`` are tied low and have no arc.
+- The shift models equal the func models except the SS clock pin's earliest rise (296.4 ps against 248.3 ps). This was not looked into (runs/12).
+- The models list VDD and VSS as plain input pins without ``pg_pin`` groups. How a tile links them was not tried.
+- The abstract has no antenna data.
+- The SDC views set port delays against a register clock pin inside the block, so they need the block's netlist. They were not read back.
+- The GDS is a copy of the final stream and was not compared with the abstract. The physical netlist was not read back or compared with the layout.
+- The sign-off command was not run on the views.
+- The SRAM macros have typical-only Liberty views, which every corner uses with 10% derates. Timing through the macros at SS and FF is therefore an estimate, in the models as in the block's sign-off.
+
+Open items and limitations
+--------------------------
+
+The open items of the sign-off (``signoff/pending``), each with the figure of the newest run that has it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - effect at the tile
+   * - setup in ``func`` at SS
+     - -112.4 ps, 356 of 31,721 endpoints, -8.64 ns in all, every one from the line queue's read pointer (runs/11)
+     - none on the port budgets, since the paths are inside the block, but the block does not yet meet setup at 850 MHz at SS
+   * - hold at FF, both modes
+     - -4.0 ps, 14 endpoints, the worst at a bank address pin (runs/11)
+     - inside the block
+   * - slew over 320 ps
+     - 333 pins at SS (worst 447 ps), 27 at TT, 28 at FF (runs/11)
+     - inside the block
+   * - port-register skew
+     - see Clock (runs/11)
+     - the port budgets hold only while every port register is within 58.8 ps of the mean arrival
+   * - utilization
+     - 61.7% of the 22,211 um2 free area at the final database, against a starting utilization of 52% (runs/10)
+     - none, the outline is fixed
+   * - region budgets
+     - address-unit strips at 60.9% and 62.3%, crossbar and line queue at 64.4%, descriptor channels 675 nets against 715 and 724 tracks (runs/10)
+     - none, the block routes with 0 violations (runs/10)
+
+The timing items come from a database with no repair after detailed routing, since the ECO stage's own route failed in run 10. The closure run changes the line queue's RTL (its read pointer is kept in copies, see Siguniang-SEQ specification, Floorplan), the clock tree, the repair limits and the ECO stage, and it has not been made. No run has shown that these changes close timing.
+
+Other limitations:
+
+- The block is not signed off. DRC ran on 100 of the die's 500 windows, and the other four fifths were not checked. The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no devices (runs/11).
+- Every view and figure in these notes comes from run 10's database and will change with the closure run, the pin positions included, since the flow fixes only each edge's pin region.
+- Stated in their own sections: the estimates that rest on typical-only SRAM views (Power, Hand-off views), the share of the IR limit between the tile and the block (Power), the settling time of ``scan_en`` (Scan) and the limits of the views (Hand-off views).

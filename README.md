@@ -54,7 +54,7 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 ## Commands
 
 - Test command (what CI runs): `make ci`
-- Flow: `make gds` (`make gds ECO=0` takes the final stage from the detailed route, as in run 10; `make synth`, `make place`, `make route`, `make eco` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views (LEF, netlist, SPEF, GDS, and a Liberty model for each mode and corner)
+- Flow: `make gds` (`make gds ECO=0` takes the final stage from the detailed route, as in run 10; `make synth`, `make place`, `make route`, `make eco` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and a Liberty model for each mode at SS, TT and FF), `make views-check` to read them back against the final database
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
 - Model tests and cases: `python3 -m pytest -q model`, `python3 model/gen_cases.py`
 - Bench on RTL: `signoff run signoff/seq.toml --only bench`
