@@ -9,10 +9,11 @@ LOG_DIR := $(BUILD_DIR)/logs
 QUICK_PLACE ?= 0
 export DESIGN NUM_THREADS LIVE_STREAMS FLOW_HOME BUILD_DIR CORE_WIDTH CORE_HEIGHT QUICK_PLACE
 
-# The design file lists the RTL once it exists.
+# The design file names the top and lists the RTL once it exists.
 DESIGN_JSON := designs/$(DESIGN).json
 ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+TOP ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 else
 RTL_FILES ?= $(wildcard rtl/*.v)
 endif
@@ -29,11 +30,11 @@ SYNTH_INPUTS := $(RTL_FILES) $(SETUP) flow/synth.tcl flow/abc.script
 FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.tcl flow/scan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl
 FLOW_SDC := constraints/flow.sdc
-PLACE_INPUTS := $(COMMON) $(FLOW_SDC) flow/place.tcl flow/$(DESIGN)/regions.tcl
-CTS_INPUTS := $(COMMON) $(FLOW_SDC) flow/cts.tcl flow/$(DESIGN)/clock.tcl
-ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/global_route.tcl
+PLACE_INPUTS := $(COMMON) $(FLOW_SDC) flow/place.tcl flow/$(DESIGN)/regions.tcl flow/$(DESIGN)/repair.tcl
+CTS_INPUTS := $(COMMON) $(FLOW_SDC) flow/cts.tcl flow/$(DESIGN)/clock.tcl flow/clock.tcl flow/scan_order.tcl
+ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/global_route.tcl flow/$(DESIGN)/repair.tcl
 DETAIL_ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/detail_route.tcl
-ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco.tcl flow/parasitics.tcl
+ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco.tcl flow/parasitics.tcl flow/$(DESIGN)/repair.tcl
 FINAL_INPUTS := $(COMMON) $(FLOW_SDC) flow/final.tcl flow/parasitics.tcl
 GDS_INPUTS := $(SETUP) flow/gds.sh
 
@@ -59,7 +60,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan global_place place cts route eco final gds views check ci-flow image clean
+.PHONY: all synth floorplan global_place place cts route eco final gds views views-check check ci-flow image clean
 
 all: place
 
@@ -112,14 +113,47 @@ gds: final
 	$(call run_stage,6_gds,6_final,$(GDS_INPUTS),6_final.gds,env PYTHON_EXE=$(PYTHON_EXE) flow/gds.sh)
 
 # HAND-OFF VIEWS
-# LEF, netlist, SPEF and GDS, and a timing model for each mode and corner.
+# Abstract, netlists and GDS in one session, the scan description from the
+# logical netlist, then a timing model for each mode and corner, each in a
+# session of its own.
+VIEW_SESSIONS := slow:func slow:shift typical:func typical:shift fast:func fast:shift
 views: gds
 	@mkdir -p $(LOG_DIR)
-	for corner in abstract slow fast; do \
-	  env VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOG_DIR)/7_views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(LOG_DIR)/7_views_$$corner.log; exit 1; }; \
+	env VIEW_CORNER=abstract $(OPENROAD) flow/views.tcl > $(LOG_DIR)/7_views_abstract.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/7_views_abstract.log; exit 1; }
+	tclsh flow/scan_description.tcl $(BUILD_DIR)/views/$(TOP).v $(BUILD_DIR)/views/$(TOP)_scan.txt
+	for session in $(VIEW_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; log=$(LOG_DIR)/7_views_$${corner}_$$mode.log; \
+	  env VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $$log 2>&1 \
+	    || { tail -n 20 $$log; exit 1; }; \
 	done
-	@ls $(BUILD_DIR)/views
+	@ls -l $(BUILD_DIR)/views
+
+# Readback of the views: the database's pins and port timing, then the LEF
+# and each mode's models read as the tile would. The readback must also fail
+# on a copy of the LEF with clk moved, and the scan description on the bad
+# netlist in tests/cases/scan_description.
+VIEWS_CHECK_DIR = $(BUILD_DIR)/views_check
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	env VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(OPENROAD) tests/views/block_figures.tcl > $(VIEWS_CHECK_DIR)/block.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_CHECK_DIR)/block.log; exit 1; }
+	for mode in func shift; do \
+	  env VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_CHECK_MODE=$$mode $(OPENROAD) tests/views/readback.tcl \
+	    > $(VIEWS_CHECK_DIR)/readback_$$mode.log 2>&1; \
+	  grep -q '^readback: PASS' $(VIEWS_CHECK_DIR)/readback_$$mode.log \
+	    || { tail -n 20 $(VIEWS_CHECK_DIR)/readback_$$mode.log; exit 1; }; \
+	done
+	env VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_CHECK_MODE=func VIEWS_CHECK_MOVED_PIN=clk $(OPENROAD) tests/views/readback.tcl \
+	  > $(VIEWS_CHECK_DIR)/moved_pin.log 2>&1; \
+	grep -q '^fault: pin clk:' $(VIEWS_CHECK_DIR)/moved_pin.log && grep -q '^readback: FAIL' $(VIEWS_CHECK_DIR)/moved_pin.log \
+	  || { echo "views-check: the readback did not fail on the moved clk pin"; exit 1; }
+	tclsh flow/scan_description.tcl tests/cases/scan_description/netlist.v $(VIEWS_CHECK_DIR)/bad_scan.txt \
+	  > $(VIEWS_CHECK_DIR)/bad_scan.log 2>&1; \
+	grep -q '^scan_description: FAIL, 2 faults' $(VIEWS_CHECK_DIR)/bad_scan.log \
+	  || { echo "views-check: the scan description did not fail on the bad netlist"; exit 1; }
+	@grep -h '^readback:' $(VIEWS_CHECK_DIR)/readback_func.log $(VIEWS_CHECK_DIR)/readback_shift.log $(VIEWS_CHECK_DIR)/moved_pin.log
+	@cat $(VIEWS_CHECK_DIR)/readback_func.txt
 
 # CHECKS
 check:
@@ -137,24 +171,35 @@ image:
 	env STAGE=$(STAGE) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/image.tcl
 	@echo $(BUILD_DIR)/reports/$(STAGE).png
 
+# Floorplan view of the same database for review: die, named macros, the
+# regions of the region report, the keep-out and the cells coloured by unit.
+.PHONY: floorplan-image
+floorplan-image:
+	env STAGE=$(STAGE) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/floorplan_image.tcl
+	@echo $(BUILD_DIR)/reports/$(STAGE).floorplan.png
+
 clean:
 	rm -rf $(BUILD_DIR)
 
 # OWN CHECKS
 # The scan and Vt checks read a netlist written from the database of
-# CHECK_STAGE, unless CHECK_NETLIST names one. XCHECK_FILES are RTL files
-# that take the place of the design's files of the same name.
+# CHECK_STAGE, unless CHECK_NETLIST names one. XCHECK_FILES and GATE_FILES
+# are RTL files that take the place of the design's files of the same name.
 CHECK_DIR ?= build/checks
 CHECK_STAGE ?= 3_place
 CHECK_NETLIST ?=
 SLVT_LIMIT ?= 32
 XCHECK_FILES ?=
+GATE_FILES ?=
 checked_netlist = $(or $(CHECK_NETLIST),$(CHECK_DIR)/$(CHECK_STAGE).v)
 
-.PHONY: xcheck scan-check vt-check check-netlist
+.PHONY: xcheck gate-check scan-check scan-capture vt-check check-netlist
 
 xcheck:
 	env CHECK_DIR=$(CHECK_DIR) tests/xcheck/run.sh $(XCHECK_FILES)
+
+gate-check:
+	env CHECK_DIR=$(CHECK_DIR) tests/gate_idle/run.sh $(GATE_FILES)
 
 check-netlist:
 ifeq ($(CHECK_NETLIST),)
@@ -166,6 +211,13 @@ endif
 
 scan-check: check-netlist
 	env CHECK_DIR=$(CHECK_DIR) tests/scan/run.sh $(checked_netlist)
+
+# Patterns loaded and captured through the chains, checked against the
+# netlist held at each loaded state, with the clock gates and the share of
+# flops on the chains.
+CAPTURE_PATTERNS ?= 4
+scan-capture: check-netlist
+	env CHECK_DIR=$(CHECK_DIR) CAPTURE_PATTERNS=$(CAPTURE_PATTERNS) tests/scan/capture.sh $(checked_netlist)
 
 vt-check: check-netlist
 	tclsh tests/vt_share.tcl $(checked_netlist) $(SLVT_LIMIT)
@@ -185,6 +237,7 @@ signoff: gds
 	$(MAKE) scan-check CHECK_STAGE=6_final || status=1; \
 	$(MAKE) vt-check CHECK_STAGE=6_final || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) gate-check || status=1; \
 	exit $$status
 
 # CI

@@ -188,7 +188,7 @@ There is one clock, ``clk``. The constraints set 35 ps of setup and 10 ps of hol
 
 ``rst_n`` enters ``seq_reset_sync``, two flops that assert at once and release at the second edge. Every unit takes a registered copy of the synchronized reset. The handshake outputs (``rtr_cfg_ready``, ``rtr_sts_valid`` and every ``*_uop_valid``) are cleared straight from the synchronizer, one stage ahead of the unit copies, and rise again only from the unit's own state, so no port completes a transfer while the logic behind it is in reset. The cycle in which each port first accepts a transfer is in the interface document (Reset). What the reset clears and keeps is stated there too.
 
-Every flop except the synchronizer's two is a scan flop, in 8 chains balanced within one flop and ordered by placement, with ``scan_in`` and ``scan_out`` on the south edge. SRAMs are outside the chains. In ``shift`` mode ``scan_en`` is 1 and every port has 40% of the 10 ns period.
+Every flop except the synchronizer's two is a scan flop, in 8 chains balanced within one flop, with ``scan_in`` and ``scan_out`` on the south edge. The chains are stitched by placement and walked again once the clock tree is built, so that the flops of each clock leaf follow each other along a chain. SRAMs are outside the chains. In ``shift`` mode ``scan_en`` is 1 and every port has 40% of the 10 ns period.
 
 Clock tree
 ----------
@@ -196,10 +196,12 @@ Clock tree
 The tree is built from ``clk`` after placement by the flow's script (``flow/cts.tcl``, settings in ``flow/seq/clock.tcl``). Its plan:
 
 - Buffers are LVT, the flops' flavor: BUFx12 at the root and BUFx4 to BUFx12 below it, with sinks clustered 20 at a time within 40 um. The tree's wires are estimated as M5 and routed on M4 to M7, with double spacing on the root nets.
-- The 64 clock gates are taken by the builder as sinks of their own and clocked ahead of the flops by the delay of their branches, so that gated and free flops meet at about the same latency.
+- The 64 clock gates are taken by the builder as sinks of their own, with levels balanced across them (``-balance_levels``). With it the gated flops still arrive 20 ps ahead of the free ones on average, and the register clock pins spread over 132 ps at SS (runs/14).
+- The tree is then balanced to a skew target of 50 ps across every register clock pin at SS, free and gated flops and SRAMs together. Every node whose whole subtree arrives more than one delay step early gets a string of BUFx2 delay buffers ahead of its clock input, highest node first, until each pin lies within 40 ps of the latest one (``flow/clock.tcl``). The 10 ps between window and target is left for routing. The flow's own report gives the arrivals at each stage (``reports/*.clock.txt``), since the sign-off figure counts only the port registers.
 - The 20 SRAM clock pins are taken off the clock net before the tree is built, since the builder would otherwise put them on a tree of their own, clocked well ahead of the flops that read and write them. After the tree each SRAM gets a buffer of its own beside the nearest free leaf buffer, driven from the input of the buffer above that leaf, so that it takes a leaf's place without loading the leaf's flops. Its 25 fF pin at the end of its own wire is slower than a leaf, and one level higher it arrives at the mean of the free flops (runs/09, runs/10).
 - Port registers are timed against the mean arrival at the registers (``at_mean_arrival``), so that the port budgets hold with the tree in place, and the skew between port registers is judged by the sign-off command.
 - After the tree the constraints are read again with propagated clocks, and setup and hold are repaired at SS and FF after the tree, after global routing and on the routed database (the ECO stage), each time with 5 ps of hold margin. A margin of 15 ps after the tree had buffered nearly every scan link (runs/07).
+- Scan links are the block's shortest paths, a flop's QN straight into the next flop's SI. A link between two flops of one leaf shares the whole clock path and meets hold, while a link between leaves carries their skew and the derates of the paths that they do not share. With the chains walked leaf by leaf after the tree, 91% of the links lie inside a leaf, and the repair after the tree added 518 hold buffers where it added 6,866 with the chains in placement order (trial on the placed database of runs/10, runs/14).
 
 The flow times one functional view with ``scan_en`` left free (``constraints/flow.sdc``), so that the scan enable's tree gets slew repair and the shift paths get hold repair with the same tree. Setup from ``scan_en`` is not repaired there, since sign-off holds the pin constant in both modes. Sign-off times ``func`` and ``shift`` apart, each with its own case analysis.
 
@@ -235,6 +237,7 @@ The RTL is frozen at commit 86256d7, the netlist that this derivation measured, 
 Changes after the freeze, each with its reason:
 
 - Return selects and rotate offset in copies (commit 58ca900). The first whole sign-off run (runs/08-first-signoff.rst) missed setup at SS by up to 126.5 ps on 919 endpoints, 703 of them from the quad return port and valid registers, whose two decoded selects a quad drove all 512 return multiplexer bits through a tree of buffers (about 840 ps from the clock to the first multiplexer, of the 1,176 ps period), and 64 from the rotate offset into the aligned bundle (108 ps short). The bundle store now registers the selects themselves, one copy for each bank of a quad (quad_ret_sel0 and quad_ret_sel1, 32 registers in place of 8), and the align unit keeps four copies of the offset, each steering a quarter of the 208-bit rotate. Both are kept through synthesis. The function is unchanged; synthesis gives 82,290 cells and 10,609 um2 against 82,773 and 10,645 um2 before, so the outline stands.
+- Line queue read pointer in copies. The second whole sign-off run (runs/11-second-signoff.rst) missed setup at SS by up to 112.4 ps on 356 endpoints, every one from the line queue's one-hot read pointer into the refill registers and ``second_data``. Each pointer bit selected a whole 266-bit line for both oldest entries, so one flop drove about 530 gates spread over the store through eight buffers in series (about 950 ps of the period). The pointer is now kept in nine one-hot copies (``u_lineq.ptr_copy[0]`` to ``[8]``), one for each group of two parcels and one for the line number, and each copy selects only its own slice. Each copy is a kept block of its own. The function is meant to be unchanged, and the equivalence check of the line queue against commit 58ca900 (``make equiv-lineq``) tests it. Synthesis gives 83,213 cells and 10,696 um2 against 82,290 and 10,609 um2 before.
 
 Regions follow the data flow:
 

@@ -20,9 +20,14 @@ foreach iterm $macro_clocks {
 }
 
 # CLOCK TREE
+# Levels are balanced across the clock gates. The gated flops still came
+# out 20 ps ahead of the free ones on average with it, and the register
+# clock pins spread over 132 ps (runs/14), which the delay strings below
+# make up.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
-  -sink_clustering_max_diameter $clock_sink_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_sink_cluster_diameter -repair_clock_nets \
+  -balance_levels
 
 # Leaves of the tree that drive flops and reach the clock port through
 # buffers only. A leaf behind a clock gate would stop the SRAM's clock.
@@ -90,13 +95,28 @@ foreach iterm $macro_clocks {
   $buffer setPlacementStatus PLACED
 }
 
-# TIMING REPAIR
-# The constraints are read again now that the tree exists, so that port
-# budgets count from the mean arrival at the registers.
+# SKEW AND SCAN ORDER
+# The tree's buffers are legalized first, since legalizing them later moved
+# the latest registers by up to 19 ps in a trial on the placed database of
+# runs/10. The constraints are read again now that the tree exists, so that
+# arrivals are propagated and port budgets count from the mean arrival at
+# the registers.
+detailed_placement
 set ::clock_tree_built 1
 read_constraints flow
+source flow/clock.tcl
+source flow/scan_order.tcl
 estimate_parasitics -placement
 repair_clock_nets
+report_clock_arrivals 4_cts.tree
+balance_clock_tree $clock_skew_window $clock_delay_step \
+  [[ord::get_db] findMaster $clock_delay_buffer] 4
+detailed_placement
+scan_restitch_by_leaf $scan_chains
+
+# TIMING REPAIR
+estimate_parasitics -placement
+report_clock_arrivals 4_cts.balanced
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
 detailed_placement
 global_connect
@@ -106,5 +126,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing 4_cts
 report_clock_skew > $report_dir/4_cts.skew.rpt
+report_clock_arrivals 4_cts
 
 save_stage 4_cts

@@ -1,7 +1,9 @@
 source flow/common.tcl
 load_stage 5_route
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints flow
+source flow/$design/repair.tcl
 
 # TIMING ECO ON THE ROUTED BLOCK
 # Timing after detailed routing is read from the routed wires, extracted
@@ -57,9 +59,9 @@ global_route -start_incremental
 # Slew is repaired again after the setup repair, whose clones and resized
 # drivers left 61 pins over the limit in a trial on the routed database of
 # runs/07 (runs/09).
-repair_design
+repair_design {*}$repair_design_limits
 repair_timing -setup -repair_tns 100
-repair_design
+repair_design {*}$repair_design_limits
 repair_timing -hold -hold_margin 5
 set locked {}
 foreach inst [$block getInsts] {

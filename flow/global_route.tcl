@@ -2,6 +2,19 @@ source flow/common.tcl
 load_stage 4_cts
 set ::clock_tree_built 1
 read_constraints flow
+source flow/$design/repair.tcl
+
+# WIRE MODEL
+# On the routed database of runs/10 the worst 100 endpoints were 64.5 ps
+# worse extracted than at global route. Length, layers and capacitance
+# matched, but the routed trees of nets with 10 or more sinks, which run on M2
+# to M4, had 12 to 22% more resistance from driver to sink than the
+# estimate's trees. That resistance is raised by 30% here, which brought
+# those 100 endpoints to 1.5 ps of the extracted figure (sd 5.4 ps) on the
+# same database (runs/14).
+set_layer_rc -layer M2 -resistance 6.01004e-02 -capacitance 1.84542e-01
+set_layer_rc -layer M3 -resistance 4.72226e-02 -capacitance 1.53955e-01
+set_layer_rc -layer M4 -resistance 2.64008e-02 -capacitance 1.89434e-01
 
 # GLOBAL ROUTE
 # Signals on M2 to M7, the clock on M4 to M7; M8 and M9 carry the grid only.
@@ -22,7 +35,7 @@ global_route -congestion_report_file $report_dir/5_route.congestion.rpt -verbose
 # repair_timing stopped on a wrapped edge usage (GRT-0229), and a whole
 # global route takes under a minute here.
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$repair_design_limits
 repair_timing -setup -hold -hold_margin 5 -repair_tns 100
 detailed_placement
 global_connect

@@ -1,6 +1,7 @@
 source flow/common.tcl
 load_stage 3_1_global_place
 read_constraints flow
+source flow/$design/repair.tcl
 
 # REPAIR
 # Every port gets a buffer of its own, the scan ports too now that the
@@ -10,7 +11,7 @@ read_constraints flow
 # depth.
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_limits
 repair_timing -setup -repair_tns 100
 global_connect
 
