@@ -86,8 +86,9 @@ cts: place
 # are capped at ROUTE_LAST_PASS, which counts from 0; the router stops
 # earlier once it has no violation left. The thread count is part of the
 # stage's settings, so that a run repeats exactly. At 12 threads the first
-# detailed route of this block peaked at 35.7 GB (runs/07).
-ROUTE_THREADS ?= 12
+# detailed route of this block peaked at 35.7 GB (runs/07); run 15 routed on
+# 14.
+ROUTE_THREADS ?= 14
 ROUTE_LAST_PASS ?= 19
 route: cts
 	$(call run_stage,5_1_global_route,4_cts,$(ROUTE_INPUTS),5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl)
@@ -193,7 +194,7 @@ XCHECK_FILES ?=
 GATE_FILES ?=
 checked_netlist = $(or $(CHECK_NETLIST),$(CHECK_DIR)/$(CHECK_STAGE).v)
 
-.PHONY: xcheck gate-check scan-check scan-capture vt-check check-netlist
+.PHONY: xcheck gate-check scan-check scan-capture vt-check check-netlist equiv-lineq equiv-lineq-reset
 
 xcheck:
 	env CHECK_DIR=$(CHECK_DIR) tests/xcheck/run.sh $(XCHECK_FILES)
@@ -221,6 +222,12 @@ scan-capture: check-netlist
 
 vt-check: check-netlist
 	tclsh tests/vt_share.tcl $(checked_netlist) $(SLVT_LIMIT)
+
+equiv-lineq:
+	env CHECK_DIR=$(CHECK_DIR) tests/equiv/run.sh $(EQUIV_FILE)
+
+equiv-lineq-reset:
+	env CHECK_DIR=$(CHECK_DIR) EQUIV_METHOD=reset tests/equiv/run.sh $(EQUIV_FILE)
 
 # SIGN-OFF
 # The whole block from this checkout to GDS, the sign-off command in every

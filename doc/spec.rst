@@ -237,7 +237,7 @@ The RTL is frozen at commit 86256d7, the netlist that this derivation measured, 
 Changes after the freeze, each with its reason:
 
 - Return selects and rotate offset in copies (commit 58ca900). The first whole sign-off run (runs/08-first-signoff.rst) missed setup at SS by up to 126.5 ps on 919 endpoints, 703 of them from the quad return port and valid registers, whose two decoded selects a quad drove all 512 return multiplexer bits through a tree of buffers (about 840 ps from the clock to the first multiplexer, of the 1,176 ps period), and 64 from the rotate offset into the aligned bundle (108 ps short). The bundle store now registers the selects themselves, one copy for each bank of a quad (quad_ret_sel0 and quad_ret_sel1, 32 registers in place of 8), and the align unit keeps four copies of the offset, each steering a quarter of the 208-bit rotate. Both are kept through synthesis. The function is unchanged; synthesis gives 82,290 cells and 10,609 um2 against 82,773 and 10,645 um2 before, so the outline stands.
-- Line queue read pointer in copies. The second whole sign-off run (runs/11-second-signoff.rst) missed setup at SS by up to 112.4 ps on 356 endpoints, every one from the line queue's one-hot read pointer into the refill registers and ``second_data``. Each pointer bit selected a whole 266-bit line for both oldest entries, so one flop drove about 530 gates spread over the store through eight buffers in series (about 950 ps of the period). The pointer is now kept in nine one-hot copies (``u_lineq.ptr_copy[0]`` to ``[8]``), one for each group of two parcels and one for the line number, and each copy selects only its own slice. Each copy is a kept block of its own. The function is meant to be unchanged, and the equivalence check of the line queue against commit 58ca900 (``make equiv-lineq``) tests it. Synthesis gives 83,213 cells and 10,696 um2 against 82,290 and 10,609 um2 before.
+- Line queue read pointer in copies. The second whole sign-off run (runs/11-second-signoff.rst) missed setup at SS by up to 112.4 ps on 356 endpoints, every one from the line queue's one-hot read pointer into the refill registers and ``second_data``. Each pointer bit selected a whole 266-bit line for both oldest entries, so one flop drove about 530 gates spread over the store through eight buffers in series (about 950 ps of the period). The pointer is now kept in nine one-hot copies (``u_lineq.ptr_copy[0]`` to ``[8]``), one for each group of two parcels and one for the line number, and each copy selects only its own slice. Each copy is a kept block of its own. The function is meant to be unchanged. ``make equiv-lineq`` proves the line queue equal to its version at commit 58ca900 by induction on register correspondence, the old pointer matched to each copy (7,856 matched signals and outputs, 92 s). The unbounded proof from reset without that correspondence (``make equiv-lineq-reset``) did not finish within 900 s and is undecided. Synthesis gives 83,213 cells and 10,696 um2 against 82,290 and 10,609 um2 before.
 
 Regions follow the data flow:
 

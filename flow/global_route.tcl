@@ -3,6 +3,10 @@ load_stage 4_cts
 set ::clock_tree_built 1
 read_constraints flow
 source flow/$design/repair.tcl
+# Long wires are buffered at placement only. At global routing the same
+# limit buffered 2,193 wires, and 18 of the new buffers sat over the macros
+# where legalization found no room (DPL-0036, runs/15).
+set repair_design_limits {-slew_margin 15}
 
 # WIRE MODEL
 # On the routed database of runs/10 the worst 100 endpoints were 64.5 ps

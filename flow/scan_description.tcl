@@ -9,7 +9,7 @@ if {$netlist eq "" || $description_file eq ""} {
 
 # TRACE
 # trace_chains.tcl runs as a script and ends in exit. Its exit is turned
-# into a return here, so that its netlist tables, helpers and faults serve
+# into a return here, so that its netlist tables, procedures and faults serve
 # the description.
 set plusargs_file [file rootname $description_file].args
 rename exit script_exit

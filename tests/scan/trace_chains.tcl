@@ -1,11 +1,11 @@
 #!/usr/bin/env tclsh
-# Usage: tclsh trace_chains.tcl NETLIST PLUSARGS_FILE
+# Usage: tclsh trace_chains.tcl NETLIST PLUSARGS_FILE [MAP_FILE]
 
 set expected_chains 8
 
-lassign $argv netlist plusargs_file
+lassign $argv netlist plusargs_file map_file
 if {$netlist eq "" || $plusargs_file eq ""} {
-  puts stderr "usage: trace_chains.tcl NETLIST PLUSARGS_FILE"
+  puts stderr "usage: trace_chains.tcl NETLIST PLUSARGS_FILE \[MAP_FILE\]"
   exit 2
 }
 if {![file readable $netlist]} {
@@ -178,6 +178,7 @@ if {$scan_in_width != $expected_chains || $scan_out_width != $expected_chains} {
   lappend faults "$scan_in_width scan inputs and $scan_out_width scan outputs, $expected_chains expected"
 }
 array set on_chain {}
+set map_lines {}
 for {set chain 0} {$chain < $scan_in_width} {incr chain} {
   set net "scan_in\[$chain\]"
   set length 0
@@ -196,8 +197,9 @@ for {set chain 0} {$chain < $scan_in_width} {incr chain} {
       break
     }
     set on_chain($inst) $chain
-    incr length
     incr inversions [expr {$passed + 1}]
+    lappend map_lines "flop $chain $length [expr {$inversions % 2}] $inst [dict get $pins($inst) QN]"
+    incr length
     set last $inst
     set net [dict get $pins($inst) QN]
   }
@@ -241,6 +243,37 @@ if {[llength $lengths] > 0} {
 set handle [open $plusargs_file w]
 puts $handle [join $plusargs "\n"]
 close $handle
+
+# CELL MAP
+# Chain flops in shift order with the parity of inversions from scan_in to
+# their QN, then clock gates, macros and sequential cells off the chains.
+if {$map_file ne ""} {
+  foreach inst [lsort [array names master]] {
+    set cell $master($inst)
+    if {[string match ICG* $cell]} {
+      lappend map_lines "icg $inst"
+    } elseif {[string match fakeram* $cell]} {
+      lappend map_lines "macro $cell $inst"
+    } elseif {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $cell] && ![info exists on_chain($inst)]} {
+      set role other
+      if {$inst in $first_stages} {
+        set role synchronizer
+      } elseif {[dict exists $pins($inst) D] && [source_cell [dict get $pins($inst) D]] in $first_stages} {
+        set role synchronizer
+      }
+      set outputs {}
+      foreach pin {Q QN} {
+        if {[dict exists $pins($inst) $pin]} {
+          lappend outputs [dict get $pins($inst) $pin]
+        }
+      }
+      lappend map_lines "outside $cell $inst $role [join $outputs " "]"
+    }
+  }
+  set handle [open $map_file w]
+  puts $handle [join $map_lines "\n"]
+  close $handle
+}
 
 if {[llength $faults] > 0} {
   foreach fault $faults {
