@@ -194,7 +194,7 @@ XCHECK_FILES ?=
 GATE_FILES ?=
 checked_netlist = $(or $(CHECK_NETLIST),$(CHECK_DIR)/$(CHECK_STAGE).v)
 
-.PHONY: xcheck gate-check scan-check scan-capture vt-check check-netlist equiv-lineq equiv-lineq-reset
+.PHONY: xcheck gate-check scan-check scan-capture vt-check check-netlist equiv-lineq equiv-lineq-reset clock-report
 
 xcheck:
 	env CHECK_DIR=$(CHECK_DIR) tests/xcheck/run.sh $(XCHECK_FILES)
@@ -222,6 +222,13 @@ scan-capture: check-netlist
 
 vt-check: check-netlist
 	tclsh tests/vt_share.tcl $(checked_netlist) $(SLVT_LIMIT)
+
+# Clock arrival at every register clock pin of a routed database, SS latest
+# and FF earliest, on its extracted parasitics.
+clock-report:
+	env CLOCK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb CLOCK_SPEF=$(BUILD_DIR)/$(CHECK_STAGE).spef \
+	  CLOCK_REPORT=$(BUILD_DIR)/reports/$(CHECK_STAGE).clock.txt $(OPENROAD) tests/clock/report.tcl
+	@cat $(BUILD_DIR)/reports/$(CHECK_STAGE).clock.txt
 
 equiv-lineq:
 	env CHECK_DIR=$(CHECK_DIR) tests/equiv/run.sh $(EQUIV_FILE)

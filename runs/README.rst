@@ -122,4 +122,34 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - 0 deck markers on a fifth of the die, LVS clean
      - 13,496 um2, 61.7% of the free area
 
+   * - 12-views-readback
+     - 58ca900
+     - hand-off views of run 10's final database, read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - 13-scan-capture
+     - 58ca900
+     - load, capture and unload on run 10's final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - 14-closure-trials
+     - 58ca900
+     - trials on run 10's databases: clock tree stage twice, global-route wire model, ECO stage stopped in its route
+     - -10.4 after the tree (trial A); -100.1 at global route with the new wire model against -112.4 extracted
+     - -45 after the tree (trial A)
+     - -4.1 / -6.6 after the tree (trial A)
+     - n/a
+     - 0 at a fifth of the ECO route's first pass
+     - 511 hold buffers after the tree (trial A)
+
 The layout picture is ``layout.png``, the routed database of run 10.
