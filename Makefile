@@ -99,8 +99,11 @@ route: cts
 eco: route
 	$(call run_stage,5_3_eco,5_route,$(ECO_INPUTS),5_3_eco.odb,sh -c "$(OPENROAD) flow/eco_extract.tcl && env NUM_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl",$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
 
-# ECO = 0 takes the final stage straight from the detailed route.
-ECO ?= 1
+# ECO = 0 takes the final stage straight from the detailed route. That is
+# the default until the ECO stage has run through on a routed database: its
+# route was stopped at a fifth of its first pass in runs/14, and run 15 took
+# its final database from the detailed route.
+ECO ?= 0
 ifeq ($(ECO),1)
 FINAL_SOURCE := 5_3_eco
 final: eco

@@ -200,7 +200,7 @@ The tree is built from ``clk`` after placement by the flow's script (``flow/cts.
 - The tree is then balanced to a skew target of 50 ps across every register clock pin at SS, free and gated flops and SRAMs together. Every node whose whole subtree arrives more than one delay step early gets a string of BUFx2 delay buffers ahead of its clock input, highest node first, until each pin lies within 40 ps of the latest one (``flow/clock.tcl``). The 10 ps between window and target is left for routing. The flow's own report gives the arrivals at each stage (``reports/*.clock.txt``), since the sign-off figure counts only the port registers.
 - The 20 SRAM clock pins are taken off the clock net before the tree is built, since the builder would otherwise put them on a tree of their own, clocked well ahead of the flops that read and write them. After the tree each SRAM gets a buffer of its own beside the nearest free leaf buffer, driven from the input of the buffer above that leaf, so that it takes a leaf's place without loading the leaf's flops. Its 25 fF pin at the end of its own wire is slower than a leaf, and one level higher it arrives at the mean of the free flops (runs/09, runs/10).
 - Port registers are timed against the mean arrival at the registers (``at_mean_arrival``), so that the port budgets hold with the tree in place, and the skew between port registers is judged by the sign-off command.
-- After the tree the constraints are read again with propagated clocks, and setup and hold are repaired at SS and FF after the tree, after global routing and on the routed database (the ECO stage), each time with 5 ps of hold margin. A margin of 15 ps after the tree had buffered nearly every scan link (runs/07).
+- After the tree the constraints are read again with propagated clocks, and setup and hold are repaired at SS and FF after the tree, after global routing and, with ``ECO=1``, on the routed database (the ECO stage, whose route has not yet run through), each time with 5 ps of hold margin. A margin of 15 ps after the tree had buffered nearly every scan link (runs/07).
 - Scan links are the block's shortest paths, a flop's QN straight into the next flop's SI. A link between two flops of one leaf shares the whole clock path and meets hold, while a link between leaves carries their skew and the derates of the paths that they do not share. With the chains walked leaf by leaf after the tree, 91% of the links lie inside a leaf, and the repair after the tree added 518 hold buffers where it added 6,866 with the chains in placement order (trial on the placed database of runs/10, runs/14).
 
 The flow times one functional view with ``scan_en`` left free (``constraints/flow.sdc``), so that the scan enable's tree gets slew repair and the shift paths get hold repair with the same tree. Setup from ``scan_en`` is not repaired there, since sign-off holds the pin constant in both modes. Sign-off times ``func`` and ``shift`` apart, each with its own case analysis.

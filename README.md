@@ -6,9 +6,11 @@ It is one flat ASAP7 block with one clock `clk` at 850 MHz (1176 ps), 16 `fakera
 
 ![routed layout](runs/layout.png)
 
+The floorplan by unit, from the same database, is `runs/floorplan.png`.
+
 ## Status
 
-The block is **not signed off**. The RTL was frozen at commit 86256d7 and changed once since, at 58ca900, for a reason from the first sign-off run (the specification lists it); the bench, coverage and mutants pass on it. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. In the second pass to GDS (runs/10-second-route.rst) the detailed router converged to 0 violations, and the second whole sign-off run (runs/11-second-signoff.rst) passes routing, DRC on the checked fifth of the die, LVS and IR drop. It fails on setup and hold, slew and the port-register skew, since the ECO stage that repairs timing after routing failed in that run and the final database came from the detailed route (`make gds ECO=0`). The ECO stage has been changed since and has not run. Every open item, with its figure, is in `signoff/pending`. The block is flat, so its timing is flat by construction.
+The block is **not signed off**. The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both); the bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The third pass to GDS (runs/15-third-route.rst) has the read pointer in copies, a tree balanced to a skew window with the scan chains walked leaf by leaf, and a corrected wire model at global routing. Its final database comes from the detailed route with no repair after routing (`make gds ECO=0`), since the ECO stage has not yet run through on a routed database. Its whole sign-off is run 16 (runs/16-third-signoff.rst). Every open item, with its figure, is in `signoff/pending`. The block is flat, so its timing is flat by construction.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -54,7 +56,7 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 ## Commands
 
 - Test command (what CI runs): `make ci`
-- Flow: `make gds` (`make gds ECO=0` takes the final stage from the detailed route, as in run 10; `make synth`, `make place`, `make route`, `make eco` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and a Liberty model for each mode at SS, TT and FF), `make views-check` to read them back against the final database
+- Flow: `make gds` (the final stage takes the detailed route unless `ECO=1` adds the timing ECO stage, which has not yet run through; `make synth`, `make place`, `make route`, `make eco` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and a Liberty model for each mode at SS, TT and FF), `make views-check` to read them back against the final database
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
 - Own checks (each fails on a bad input kept in `tests/cases/`): `make check CHECK_STAGE=6_final` (floorplan), `make scan-check` (shift through every chain), `make scan-capture` (load, capture and unload on the final netlist, about 40 minutes), `make vt-check` (SLVT share), `make xcheck` (no unknown control output after reset), `make gate-check` (idle address units have their clocks gated), `make equiv-lineq` (line queue against 58ca900), `make clock-report CHECK_STAGE=6_final` (clock arrival at every register clock pin on the extracted parasitics), `make floorplan-image STAGE=...` (floorplan picture by unit)
 - Model tests and cases: `python3 -m pytest -q model`, `python3 model/gen_cases.py`
