@@ -159,3 +159,45 @@ The plan was reviewed before design work from the requirements and the plan alon
      - A packet that needs idle and arrives while busy is taken, dropped and reported with error bit 1.
      - ``packets``
      - passes
+
+Closure findings
+----------------
+
+The second whole sign-off (runs/11) left setup, hold, slew and the port-register skew open. Each class below was traced to its cause in the reports of runs 10 and 11, fixed where it arises, and judged in the trials of runs/14 before the third route (runs/15). The result column names the run that measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 33 32
+
+   * - id
+     - finding
+     - fix
+     - result
+   * - C1
+     - Every one of the 356 setup misses at SS starts at the line queue's one-hot read pointer. Each pointer bit selected a whole 266-bit line for both oldest entries, about 530 gates spread over the store behind eight buffers in series.
+     - The pointer is kept in nine copies, one for each 32-bit slice of the store and one for the line number (RTL 10fcb01). ``make equiv-lineq`` proves the line queue equal to 58ca900 by induction on register correspondence. Bench, coverage and mutants pass.
+     - Setup at SS -21.7 ps on 18 endpoints, -0.109 ns in all, against -112.4 ps on 356 endpoints and -8.64 ns (run 16). The worst path now runs from the line queue's count into ``second_data``.
+   * - C2
+     - The worst path read -18.4 ps at global routing and -112.4 ps extracted. Capacitance, length and layers of its nets matched, but the routed trees of nets with 10 or more sinks have 12 to 22% more resistance from driver to sink than the estimate's trees.
+     - The global route stage raises M2 to M4 resistance by 30%, which brought the worst 100 extracted endpoints of run 10 to 1.5 ps of the estimate (sd 5.4 ps).
+     - On run 15 the worst 100 extracted endpoints lie +2.3 ps from the estimate on average, sd 18.6 ps, 63 of them within 20 ps. The bank write data reads 34 ps pessimistic (runs/15). Partly met.
+   * - C3
+     - The tree spread its register clock pins over 141 ps at SS, and 6,866 hold buffers went in after it, 4,425 strings of them ending on a scan input. A scan link between two leaves carries their skew and the derates of the unshared clock path.
+     - The tree is balanced to a 40 ps window below its latest register pin with strings of delay buffers, and the chains are walked leaf by leaf after the tree, so that 91% of the links lie inside a leaf.
+     - Routed register skew at SS 77.3 ps and at FF 52.8 ps, against 141.6 and 93.8 ps in run 10, by the own report (``make clock-report``). Hold cells in the final database 856, against 8,431. The 40 ps window acts as 60 ps, because a string is only added for a whole step (runs/15). Port-register skew 45.4 ps at SS against 58.8 ps, met at every corner (run 16).
+   * - C4
+     - The 14 hold misses at FF (-4.0 ps) end on bank address and write-data pins. The SRAM's clock pin arrives about 60 ps after its launching flops at FF and its library hold time is 50 ps. The 10% derate of the typical-only macro view is on its cell delays and plays no part, and the flow reads the same constraints as sign-off.
+     - Hold is repaired on extracted parasitics in the ECO stage. No extra margin was added.
+     - No hold miss at a bank pin in run 16. Hold at FF misses by 8.8 ps on 14 endpoints, the worst on a scan link between leaves, with no repair after routing.
+   * - C5
+     - The 333 pins over the slew limit at SS lie on 76 logic nets of 60 to 137 um left to x1 drivers. No clock, scan enable, reset, channel or SRAM output net is among them.
+     - Nets over 50 um are buffered at placement, and every repair keeps a 15% slew margin. At global routing the length limit put 18 buffers over the macros where legalization failed, so it is applied at placement only.
+     - 28 pins over at SS (worst 335 ps), 18 at TT and 22 at FF, against 333, 27 and 28 (run 16). Open until the repair after routing runs.
+   * - C6
+     - The ECO stage's detailed route failed with 1.1 million violations in run 10. Extraction in the same session drops the router's patch shapes (170,885 before, 0 after).
+     - Extraction runs in a session of its own and the stage reads the SPEF back.
+     - Not shown. On run 10's routed database the route had 0 violations at a fifth of its first pass when it was stopped for memory (runs/14). It has not run on run 15.
+   * - C7
+     - The first detailed route pass of run 10 left 29,322 violations and the route took 2 h 23 min.
+     - No change was aimed at it in this round.
+     - Open. Run 15's first pass left 31,021 violations and the route took 2 h 23 min on 14 threads (runs/15).

@@ -152,4 +152,24 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - 0 at a fifth of the ECO route's first pass
      - 511 hold buffers after the tree (trial A)
 
-The layout picture is ``layout.png``, the routed database of run 10.
+   * - 15-third-route
+     - 10fcb01
+     - GDS (detailed route converged; no ECO stage, final from the detailed route)
+     - -8.5 placed, -0.0 after the tree, -27.1 at global route, -21.7 routed (extracted)
+     - -141 placed, 0 after the tree, -1,563 at global route, -109 routed
+     - +18.1 / +4.1 after the tree; +13.5 / -10.1 at global route; +9.0 / -8.8 routed
+     - 0
+     - 0 (router, after 6 passes)
+     - 89,137 cells, 13,409 um2, 61.3% of the free area
+
+   * - 16-third-signoff
+     - 10fcb01
+     - whole sign-off of run 15
+     - -21.7 (sign-off, extracted)
+     - -109 (sign-off)
+     - met / -8.8 (sign-off, both modes)
+     - n/a
+     - 0 deck markers in the judged rules, LVS clean
+     - 13,409 um2
+
+The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 15's final database.
