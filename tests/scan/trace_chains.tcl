@@ -74,7 +74,7 @@ array set driver {}
 array set alias {}
 read_netlist $netlist
 
-# NET HELPERS
+# NET LOOKUP
 # Every name joined to a net by assign statements.
 proc net_group {net} {
   set group [list $net]
