@@ -34,7 +34,7 @@ PLACE_INPUTS := $(COMMON) $(FLOW_SDC) flow/place.tcl flow/$(DESIGN)/regions.tcl 
 CTS_INPUTS := $(COMMON) $(FLOW_SDC) flow/cts.tcl flow/$(DESIGN)/clock.tcl flow/clock.tcl flow/scan_order.tcl
 ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/global_route.tcl flow/$(DESIGN)/repair.tcl
 DETAIL_ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/detail_route.tcl
-ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco.tcl flow/parasitics.tcl flow/$(DESIGN)/repair.tcl
+ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/$(DESIGN)/eco_access.txt flow/parasitics.tcl
 FINAL_INPUTS := $(COMMON) $(FLOW_SDC) flow/final.tcl flow/parasitics.tcl
 GDS_INPUTS := $(SETUP) flow/gds.sh
 
@@ -97,13 +97,11 @@ route: cts
 # Timing ECO on the routed database: repairs read extracted parasitics, and
 # only the nets that they touch are routed again.
 eco: route
-	$(call run_stage,5_3_eco,5_route,$(ECO_INPUTS),5_3_eco.odb,sh -c "$(OPENROAD) flow/eco_extract.tcl && env NUM_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl",$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
+	$(call run_stage,5_3_eco,5_route,$(ECO_INPUTS),5_3_eco.odb,sh -c "$(OPENROAD) flow/eco_extract.tcl && env NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl && env ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) flow/eco_route.sh",$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
 
-# ECO = 0 takes the final stage straight from the detailed route. That is
-# the default until the ECO stage has run through on a routed database: its
-# route was stopped at a fifth of its first pass in runs/14, and run 15 took
-# its final database from the detailed route.
-ECO ?= 0
+# The final stage takes the ECO's database (ECO = 1, run 17 in runs/17);
+# ECO = 0 takes the detailed route's, as run 15 did.
+ECO ?= 1
 ifeq ($(ECO),1)
 FINAL_SOURCE := 5_3_eco
 final: eco
@@ -169,6 +167,16 @@ ci-flow:
 	$(MAKE) global_place BUILD_DIR=$(BUILD_DIR)/ci QUICK_PLACE=1
 	env CHECK_DB=$(BUILD_DIR)/ci/3_1_global_place.odb $(OPENROAD) tests/check_floorplan.tcl
 
+# Markers of a detailed-route report sorted by region, layer and type:
+# make route-markers MARKER_STAGE=5_route MARKER_REPORT=build/seq/reports/5_route.drc.rpt
+MARKER_STAGE ?= 5_route
+MARKER_REPORT ?= $(BUILD_DIR)/reports/$(MARKER_STAGE).drc.rpt
+.PHONY: route-markers
+route-markers:
+	env MARKER_DB=$(BUILD_DIR)/$(MARKER_STAGE).odb MARKER_REPORT=$(MARKER_REPORT) \
+	  MARKER_OUT=$(MARKER_REPORT:.rpt=.markers.txt) $(OPENROAD) flow/route_markers.tcl
+	@cat $(MARKER_REPORT:.rpt=.markers.txt)
+
 # Picture of a stage's database, without the supply grid: make image STAGE=3_place
 STAGE ?= 3_place
 image:
@@ -232,6 +240,24 @@ clock-report:
 	env CLOCK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb CLOCK_SPEF=$(BUILD_DIR)/$(CHECK_STAGE).spef \
 	  CLOCK_REPORT=$(BUILD_DIR)/reports/$(CHECK_STAGE).clock.txt $(OPENROAD) tests/clock/report.tcl
 	@cat $(BUILD_DIR)/reports/$(CHECK_STAGE).clock.txt
+
+# The ECO's database against the detailed route's: no instance changed
+# outside the ECO's list, and the nets with new wires counted. Also run on
+# the bad case in tests/cases/eco_compare, where it must fail.
+ECO_CHECK_DIR = $(BUILD_DIR)/eco_check
+.PHONY: eco-check
+eco-check:
+	@mkdir -p $(ECO_CHECK_DIR)
+	env STATE_DB=$(BUILD_DIR)/5_route.odb STATE_OUT=$(ECO_CHECK_DIR)/before.txt $(OPENROAD) tests/eco/state.tcl \
+	  > $(ECO_CHECK_DIR)/before.log 2>&1 || { tail -n 5 $(ECO_CHECK_DIR)/before.log; exit 1; }
+	env STATE_DB=$(BUILD_DIR)/5_3_eco.odb STATE_OUT=$(ECO_CHECK_DIR)/after.txt $(OPENROAD) tests/eco/state.tcl \
+	  > $(ECO_CHECK_DIR)/after.log 2>&1 || { tail -n 5 $(ECO_CHECK_DIR)/after.log; exit 1; }
+	python3 tests/eco/compare.py $(ECO_CHECK_DIR)/before.txt $(ECO_CHECK_DIR)/after.txt \
+	  $(BUILD_DIR)/reports/5_3_eco.changed.txt $(BUILD_DIR)/reports/5_3_eco.access.txt
+	@if python3 tests/eco/compare.py tests/cases/eco_compare/before.txt tests/cases/eco_compare/after_bad.txt \
+	  tests/cases/eco_compare/changed.txt tests/cases/eco_compare/access.txt > $(ECO_CHECK_DIR)/bad.log 2>&1; then \
+	  echo "eco-check: the comparison did not fail on the bad case"; exit 1; fi
+	@grep '^compare: FAIL' $(ECO_CHECK_DIR)/bad.log
 
 equiv-lineq:
 	env CHECK_DIR=$(CHECK_DIR) tests/equiv/run.sh $(EQUIV_FILE)

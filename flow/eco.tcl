@@ -3,7 +3,6 @@ load_stage 5_route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints flow
-source flow/$design/repair.tcl
 
 # TIMING ECO ON THE ROUTED BLOCK
 # Timing after detailed routing is read from the routed wires, extracted
@@ -47,7 +46,15 @@ proc net_pins {} {
 # extraction in this session would drop the router's patches ahead of the
 # detailed route below. In run 10 that route found 1.1 million violations
 # a third of the way through its first pass (runs/10-second-route.rst).
+#
+# The nets that the repairs add or change have no extracted parasitics. They
+# get the placement estimate, which is made for every net first and then
+# replaced by the SPEF wherever the SPEF has the net. Without an estimate
+# the repairs timed them with wire-load models (EST-0027): in run 17's first
+# attempt a new slew buffer drove 77 loads through 76 fF of routed wire and
+# put 171 ps on the bank write data, read as met during the repair.
 rename_instance_nets
+estimate_parasitics -placement
 read_spef_corners $build_dir/5_route.spef
 report_stage_timing 5_3_eco.before
 set states_before [instance_states]
@@ -56,12 +63,18 @@ set pins_before [net_pins]
 # The cells that were placed before the ECO keep their place; only new and
 # resized cells are legalized around them.
 global_route -start_incremental
-# Slew is repaired again after the setup repair, whose clones and resized
-# drivers left 61 pins over the limit in a trial on the routed database of
-# runs/07 (runs/09).
-repair_design {*}$repair_design_limits
-repair_timing -setup -repair_tns 100
-repair_design {*}$repair_design_limits
+# The placement's length limit is left out here: on routed wires it found
+# 2,193 wires over 50 um at global routing and buffered them all (runs/15),
+# where the ECO is to touch only what misses. Slew keeps its margin, and is
+# repaired again after the setup repair, whose clones and resized drivers
+# left 61 pins over the limit in a trial on the routed database of runs/07
+# (runs/09). Hold keeps the 5 ps margin of the repair after the tree. Setup
+# keeps 10 ps, for the estimate on the changed nets and for the wires that
+# the router moves around them.
+set eco_repair_limits {-slew_margin 15}
+repair_design {*}$eco_repair_limits
+repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_design {*}$eco_repair_limits
 repair_timing -hold -hold_margin 5
 set locked {}
 foreach inst [$block getInsts] {
@@ -109,7 +122,18 @@ dict for {name pins} [net_pins] {
 utl::info FLW 20 "ECO: [dict size $changed_insts] cells added, resized or moved; $rerouted nets to route again."
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco.congestion.rpt
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $report_dir/5_3_eco.drc.rpt \
-  -droute_end_iter $::env(ROUTE_LAST_PASS) -verbose 1
-save_stage 5_3_eco
+# The changed cells, for the record, and the repaired and legalized
+# database, from which flow/eco_route.sh routes.
+set handle [open $report_dir/5_3_eco.changed.txt w]
+foreach name [lsort [dict keys $changed_insts]] {
+  set inst [$block findInst $name]
+  puts $handle "$name [[$inst getMaster] getName] [expr {[dict exists $states_before $name] ? "changed" : "added"}]"
+}
+dict for {name state} $states_before {
+  if {![dict exists $states_after $name]} {
+    puts $handle "$name [lindex $state 0] removed"
+  }
+}
+close $handle
+report_stage_timing 5_3_eco.repaired
+save_stage 5_3_eco_placed

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Detailed route of the ECO (flow/eco_route.tcl) from the legalized database
+# 5_3_eco_placed.odb. When the router stops on a pin without an access point
+# (DRT-1231), the pin is added to the list in reports/5_3_eco.access.txt and
+# the route starts again, at most ECO_ROUTE_ATTEMPTS times. Any other
+# failure, or a stop that names no pin, ends the stage with an error. The
+# list starts from flow/$DESIGN/eco_access.txt, the pins that an earlier
+# attempt on the same database stopped on.
+set -euo pipefail
+: "${BUILD_DIR:?}" "${DESIGN:?}" "${ROUTE_THREADS:?}" "${ROUTE_LAST_PASS:?}"
+attempts=${ECO_ROUTE_ATTEMPTS:-4}
+list=$BUILD_DIR/reports/5_3_eco.access.txt
+grep -v '^#' "flow/$DESIGN/eco_access.txt" > "$list" || true
+for attempt in $(seq 1 "$attempts"); do
+  log=$BUILD_DIR/logs/5_3_eco_route_$attempt.log
+  echo "ECO route attempt $attempt, log in $log, $(wc -l < "$list") pins listed"
+  if env NUM_THREADS="$ROUTE_THREADS" ROUTE_LAST_PASS="$ROUTE_LAST_PASS" ECO_ACCESS_PINS="$list" \
+      openroad -no_init -no_splash -exit -threads "$ROUTE_THREADS" flow/eco_route.tcl > "$log" 2>&1; then
+    echo "ECO route attempt $attempt: done"
+    exit 0
+  fi
+  pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$log")
+  if [ -z "$pins" ]; then
+    tail -n 20 "$log"
+    echo "ECO route attempt $attempt: failed without a pin to list"
+    exit 1
+  fi
+  # The router prints the database's own name, brackets escaped as there.
+  printf '%s\n' "$pins" >> "$list"
+  echo "ECO route attempt $attempt: stopped on $(printf '%s\n' "$pins" | wc -l) pins without access"
+done
+echo "ECO route: no attempt of $attempts ran through"
+exit 1
