@@ -30,6 +30,7 @@ step() {
 function_group() {
   step model python3 -m pytest -q model
   step xcheck make xcheck
+  step eco-cases tests/eco/cases.sh
   step signoff-function signoff run signoff/seq.toml --only lock,design,bench,coverage,mutants \
     -j 6 --out build/signoff/ci-function
 }
@@ -49,7 +50,7 @@ flow_group &
 flow_pid=$!
 wait $function_pid $flow_pid
 
-for name in model xcheck signoff-function flow signoff-early; do
+for name in model xcheck eco-cases signoff-function flow signoff-early; do
   if [ ! -f "$logs/$name.result" ]; then
     echo "FAIL  $name (no result)"
     failed=$((failed + 1))

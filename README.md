@@ -58,9 +58,9 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 ## Commands
 
 - Test command (what CI runs): `make ci`
-- Flow: `make gds` (the final stage takes the detailed route unless `ECO=1` adds the timing ECO stage, which has not yet run through; `make synth`, `make place`, `make route`, `make eco` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and a Liberty model for each mode at SS, TT and FF), `make views-check` to read them back against the final database
+- Flow: `make gds` (the final stage takes the timing ECO stage's database, `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and a Liberty model for each mode at SS, TT and FF), `make views-check` to read them back against the final database
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
-- Own checks (each fails on a bad input kept in `tests/cases/`): `make check CHECK_STAGE=6_final` (floorplan), `make scan-check` (shift through every chain), `make scan-capture` (load, capture and unload on the final netlist, about 40 minutes), `make vt-check` (SLVT share), `make xcheck` (no unknown control output after reset), `make gate-check` (idle address units have their clocks gated), `make equiv-lineq` (line queue against 58ca900), `make clock-report CHECK_STAGE=6_final` (clock arrival at every register clock pin on the extracted parasitics), `make floorplan-image STAGE=...` (floorplan picture by unit)
+- Own checks (each fails on a bad input kept in `tests/cases/`): `make check CHECK_STAGE=6_final` (floorplan), `make scan-check` (shift through every chain), `make scan-capture` (load, capture and unload on the final netlist, about 40 minutes), `make vt-check` (SLVT share), `make xcheck` (no unknown control output after reset), `make gate-check` (idle address units have their clocks gated), `make equiv-lineq` (line queue against 58ca900), `make eco-check` (the ECO changed no cell outside its list, and the nets that it re-wired, counted), `make clock-report CHECK_STAGE=6_final` (clock arrival at every register clock pin on the extracted parasitics), `make floorplan-image STAGE=...` (floorplan picture by unit), `make route-markers MARKER_STAGE=... MARKER_REPORT=...` (a router report's markers by region, layer and type)
 - Model tests and cases: `python3 -m pytest -q model`, `python3 model/gen_cases.py`
 - Bench on RTL: `signoff run signoff/seq.toml --only bench`
 
