@@ -184,20 +184,20 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
    * - C3
      - The tree spread its register clock pins over 141 ps at SS, and 6,866 hold buffers went in after it, 4,425 strings of them ending on a scan input. A scan link between two leaves carries their skew and the derates of the unshared clock path.
      - The tree is balanced to a 40 ps window below its latest register pin with strings of delay buffers, and the chains are walked leaf by leaf after the tree, so that 91% of the links lie inside a leaf.
-     - Routed register skew at SS 77.3 ps and at FF 52.8 ps, against 141.6 and 93.8 ps in run 10, by the own report (``make clock-report``). Hold cells in the final database 856, against 8,431. The 40 ps window acts as 60 ps, because a string is only added for a whole step (runs/15). Port-register skew 45.4 ps at SS against 58.8 ps, met at every corner (run 16).
+     - Routed register skew at SS 77.3 ps and at FF 52.8 ps, against 141.6 and 93.8 ps in run 10, by the own report (``make clock-report``). Hold cells in the final database 856, against 8,431, and 912 after the ECO's 56 (runs/18). The 40 ps window acts as 60 ps, because a string is only added for a whole step (runs/15). The 50 ps target is missed. Port-register skew 46.1 ps at SS against 58.8 ps, met at every corner (run 18).
    * - C4
      - The 14 hold misses at FF (-4.0 ps) end on bank address and write-data pins. The SRAM's clock pin arrives about 60 ps after its launching flops at FF and its library hold time is 50 ps. The 10% derate of the typical-only macro view is on its cell delays and plays no part, and the flow reads the same constraints as sign-off.
      - Hold is repaired on extracted parasitics in the ECO stage. No extra margin was added.
-     - No hold miss at a bank pin in run 16. Hold at FF misses by 8.8 ps on 14 endpoints, the worst on a scan link between leaves, with no repair after routing.
+     - No hold miss at a bank pin in run 16. After the ECO's 56 hold buffers, hold is met at every corner in both modes, +4.4 ps at FF (run 18).
    * - C5
      - The 333 pins over the slew limit at SS lie on 76 logic nets of 60 to 137 um left to x1 drivers. No clock, scan enable, reset, channel or SRAM output net is among them.
      - Nets over 50 um are buffered at placement, and every repair keeps a 15% slew margin. At global routing the length limit put 18 buffers over the macros where legalization failed, so it is applied at placement only.
-     - 28 pins over at SS (worst 335 ps), 18 at TT and 22 at FF, against 333, 27 and 28 (run 16). Open until the repair after routing runs.
+     - 28 pins over at SS (worst 335 ps), 18 at TT and 22 at FF in run 16, against 333, 27 and 28 in run 11. After the ECO none is over at any corner, worst 294.4 ps at FF (run 18).
    * - C6
-     - The ECO stage's detailed route failed with 1.1 million violations in run 10. Extraction in the same session drops the router's patch shapes (170,885 before, 0 after).
-     - Extraction runs in a session of its own and the stage reads the SPEF back.
-     - Not shown. On run 10's routed database the route had 0 violations at a fifth of its first pass when it was stopped for memory (runs/14). It has not run on run 15.
+     - The ECO stage's detailed route failed with 1.1 million violations in run 10. Extraction in the same session drops the router's patch shapes (170,885 before, 0 after). On run 15's database the route then stopped on a pin without an access point (DRT-1231) on a net that the ECO had not touched, and the repairs timed the nets that they changed with wire-load models, since the session had parasitics only from the SPEF.
+     - Extraction runs in a session of its own. The stage saves its legalized database and routes from it, and a route that stops on such a pin starts again with that pin's net routed from its pins. Changed nets keep the placement estimate, and the SPEF replaces it on every other net. ``make eco-check`` shows that no cell outside the ECO's list changed.
+     - The stage runs through in 91 minutes, 77 of them in the route, which converges from 1,818 violations after its first pass to 0 after 6 passes (runs/17). Slew and hold are repaired. Setup reads -9.9 ps and -113.6 ps TNS in the flow, on the bank write data behind a buffer that the slew repair put at the wrong end of a 77-load net.
    * - C7
      - The first detailed route pass of run 10 left 29,322 violations and the route took 2 h 23 min.
      - No change was aimed at it in this round.
-     - Open. Run 15's first pass left 31,021 violations and the route took 2 h 23 min on 14 threads (runs/15).
+     - Open. Run 15's first pass left 31,021 violations and the route took 2 h 23 min on 14 threads (runs/15). Where they lie was not analysed. ``make route-markers`` now sorts a router report by region, layer and type.

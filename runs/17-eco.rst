@@ -45,4 +45,48 @@ Wires are compared by their entry count and a checksum of their entries, not sha
 Attempt B
 ---------
 
-To be completed.
+Attempt B is the stage as committed: changed nets on the placement estimate, setup margin 10 ps, the route from the saved database with the access list. Before repair the figures were again exactly sign-off's (-21.7 / -109.1 ps at SS, -8.8 ps hold at FF).
+
+- slew: the same 22 violations, 36 buffers on 20 nets, 5 cells resized;
+- setup, 10 ps margin: 71 endpoints; 17 cells resized (8 larger, 9 to a faster Vt), 2 buffers, 1 clone, 2 pin swaps; WNS +10.3 ps on the repair's figures;
+- slew again: nothing to do;
+- hold, 5 ps margin: 54 endpoints, 56 hold buffers, WNS at FF +5.1 ps.
+
+In all 117 cells were added or resized (95 added, 22 resized), and 158 nets, with the net of the listed pin 159, lost their wires. The route did not stop on a pin this time:
+
+.. code-block:: text
+
+   pass  violations  time
+   0     1,818       26:42
+   1       571       26:16
+   2       544       12:06
+   3         1        9:21
+   4         1        0:16
+   5         0        2:01
+   1 h 17 min on 14 threads, peak 36.4 GB; 811,785 um of wire, 1,024,841 vias
+
+``make eco-check`` on attempt B: 95,999 instances before and 96,094 after, every difference one of the 117 listed (PASS). 179 nets changed their pins, 75 more touch a listed cell or the access pin, and the router changed the wires of 255 other nets.
+
+The whole stage took 91 minutes (extraction 8, repair and legalization 6, route 77). Final stage 445 s, GDS 32 s.
+
+.. list-table:: Flow timing on the extracted parasitics (ps)
+   :header-rows: 1
+
+   * - database
+     - setup WNS / TNS at SS
+     - hold WNS at SS / FF
+     - slew, capacitance, fanout violators at SS and FF
+   * - run 15, detailed route
+     - -21.7 / -109.1
+     - +9.0 / -8.8
+     - 36 slew (worst 363.6 ps against 320)
+   * - run 17 A, after the ECO
+     - -30.7 / -831.5
+     - +20.4 / +4.4
+     - 21 slew
+   * - run 17 B, after the ECO
+     - -9.9 / -113.6
+     - +20.4 / +4.4
+     - none
+
+Hold and slew are repaired. Setup is not. Every one of the worst paths still runs from ``start_valid`` to the bank write-data registers of quad 0 through ``wire29948``, now a BUFx24, which drives 77 loads over 76.0 fF. The buffer after its farthest load, ``load_slew20326``, takes 143.3 ps. Before the ECO that net missed its slew limit at ``load_slew20326/A`` (359.5 ps). The slew repair put its buffer at the driver's end of the net and not near the far loads, and the placement estimate of the new net read the path at +10.3 ps. The routed net is slower than that estimate by about 20 ps. A second round of the stage on its own routed database would time that net from its extraction. Neither that nor an estimate from the global route for the changed nets was tried.

@@ -172,4 +172,34 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - 0 deck markers in the judged rules, LVS clean
      - 13,409 um2
 
-The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 15's final database.
+   * - 17-eco (A)
+     - 10fcb01
+     - timing ECO on run 15's routed database; final and GDS (superseded by B)
+     - +5.9 repaired (estimate), -30.7 final (extracted)
+     - -831.5 final
+     - +20.4 / +4.4 final
+     - n/a
+     - 0 (route from the saved database, 6 passes)
+     - n/a
+
+   * - 17-eco (B)
+     - 10fcb01
+     - timing ECO on run 15's routed database; final and GDS
+     - +10.3 repaired (estimate), -9.9 final (extracted)
+     - -113.6 final
+     - +20.4 / +4.4 final
+     - n/a
+     - 0 (1,818 after the first pass, 6 passes)
+     - 13,419 (89,232 cells)
+
+   * - 18-fourth-signoff
+     - 10fcb01
+     - whole sign-off of run 17 B
+     - -9.9 (sign-off, extracted)
+     - -114 (sign-off)
+     - met / met (sign-off, both modes, every corner)
+     - n/a
+     - 0 deck markers in the judged rules, LVS clean
+     - 13,419 um2
+
+The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 17's final database (attempt B).

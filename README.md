@@ -10,7 +10,7 @@ The floorplan by unit, from the same database, is `runs/floorplan.png`.
 
 ## Status
 
-The block is **not signed off**. The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both); the bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The third pass to GDS (runs/15-third-route.rst) has the read pointer in copies, a tree balanced to a skew window with the scan chains walked leaf by leaf, and a corrected wire model at global routing. Its final database comes from the detailed route with no repair after routing (`make gds ECO=0`), since the ECO stage has not yet run through on a routed database. Its whole sign-off is run 16 (runs/16-third-signoff.rst). Every open item, with its figure, is in `signoff/pending`. The block is flat, so its timing is flat by construction.
+The block is **not signed off**. The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both); the bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The third pass to GDS (runs/15-third-route.rst) has the read pointer in copies, a tree balanced to a skew window with the scan chains walked leaf by leaf, and a corrected wire model at global routing. The timing ECO stage then repaired its routed database and routed the change (runs/17-eco.rst). The whole sign-off of that database is run 18 (runs/18-fourth-signoff.rst): `SIGNOFF OPEN seq (not signed off): 27 passed; open: slack`. Only setup at SS is left, -9.9 ps on 23 endpoints. Every open item, with its figure, is in `signoff/pending`. Release 1.0 has not been made. The block is flat, so its timing is flat by construction.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -18,23 +18,23 @@ The block is **not signed off**. The RTL was frozen at commit 86256d7 and change
 | fetch latency, every bank | at most 5 cycles | 4 | signoff bench, `+test=banks` |
 | fetch latency spread | 0 | 0 | signoff bench, `+test=banks` |
 | semaphore increment to dependent issue | at most 5 cycles | 5 (second waiter), 4 (first) | signoff bench, `+test=sem` |
-| setup at SS with 5% OCV, func | met | -21.7 ps, 18 endpoints, -0.109 ns (routed, no repair after routing) | runs/16-third-signoff.rst, RTL 10fcb01 |
-| hold at SS and FF, both modes | met | met at SS and TT; -8.8 ps at FF, 14 endpoints, -0.052 ns, the worst on a scan link | runs/16-third-signoff.rst |
-| port-register skew | the sign-off's limit (58.8 ps) | 45.4 ps at SS, 38.9 at TT, 35.5 at FF, 0 of 728 registers over (was 73.7 ps at SS) | runs/16-third-signoff.rst |
-| clock skew, all register clock pins | 50 ps at SS (own target) | 77.3 ps at SS, 52.8 ps at FF (routed, own report); 62.1 ps after the tree (estimate) | `make clock-report`, runs/15-third-route.rst |
-| slew | Liberty's limits | 28 pins over at SS (worst 335 ps), 18 at TT, 22 at FF | runs/16-third-signoff.rst |
-| IR drop per rail | at most 3% | 1.03% VDD, 1.16% VSS, bump-fed | runs/16-third-signoff.rst |
-| routing, LVS, DRC | clean | routing clean (0 violations, 0 shorts, 0 opens); LVS clean; DRC clean (0 violations in the judged rules) | runs/16-third-signoff.rst |
-| power (TT, bench workload) | reported | 96.8 mW with the macros' added power (68.0 mW in the macros) | runs/16-third-signoff.rst |
-| SLVT share | at most 32% of cells | 11.0% of routed cells (9,829 of 89,137) | `make vt-check`, runs/16-third-signoff.rst |
+| setup at SS with 5% OCV, func | met | -9.9 ps, 23 endpoints, -0.114 ns (after the timing ECO) | runs/18-fourth-signoff.rst, RTL 10fcb01 |
+| hold at SS and FF, both modes | met | met at every corner in both modes; worst +4.4 ps at FF | runs/18-fourth-signoff.rst |
+| port-register skew | the sign-off's limit (58.8 ps) | 46.1 ps at SS, 39.4 at TT, 35.9 at FF, 0 of 728 registers over | runs/18-fourth-signoff.rst |
+| clock skew, all register clock pins | 50 ps at SS (own target) | 77.3 ps at SS, 52.8 ps at FF (routed, own report); 62.1 ps after the tree (estimate); missed | `make clock-report`, runs/18-fourth-signoff.rst, runs/15-third-route.rst |
+| slew | Liberty's limits | met at every corner, worst 294.4 ps at FF against 320 | runs/18-fourth-signoff.rst |
+| IR drop per rail | at most 3% | 1.03% VDD, 1.16% VSS, bump-fed | runs/18-fourth-signoff.rst |
+| routing, LVS, DRC | clean | routing clean (0 violations, 0 shorts, 0 opens); LVS clean; DRC clean (0 violations in the judged rules) | runs/18-fourth-signoff.rst |
+| power (TT, bench workload) | reported | 96.8 mW with the macros' added power (68.0 mW in the macros), estimate | runs/18-fourth-signoff.rst |
+| SLVT share | at most 32% of cells | 11.0% of routed cells (9,837 of 89,232) | `make vt-check`, runs/18-fourth-signoff.rst |
 | signal routing M1 to M7 | M1 to M7 | M2 to M7 | floorplan check on the final database |
-| utilization | 52% of the free area at the start | 51.5% of 22,211 um2 before repair (CI placement), met; 61.3% at the final database of run 15 | floorplan check, runs/15-third-route.rst |
+| utilization | 52% of the free area at the start | 51.5% of 22,211 um2 before repair (CI placement), met; 61.3% at the final database of run 17 | floorplan check, runs/18-fourth-signoff.rst |
 | die | at most 47,700 um2, about 1.3:1 | 248.3 x 192.0 um (47,675 um2), 1.30:1 | specification, Floorplan |
 | scan | 8 chains balanced within one flop | 8 chains of 1,875 or 1,876 flops, shift simulation of the final netlist passes; load, capture and unload passes on run 10's netlist | `make scan-check`, runs/15-third-route.rst, runs/13-scan-capture.rst |
 | no unknown control output after reset | none | none in 400 cycles | `make xcheck` |
 | idle address units gated | clock gate closed without a step or load | closed in every such cycle of the 12 bench runs | `make gate-check` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage, CI |
-| mutants | the sign-off's bar | passes; 30 of 30 and 19 of 20 control mutants caught; the one survivor (the dma1 address unit's `stepping` stuck at 1) changes no port, since the register that it clocks then reloads its own value, and `make gate-check` fails on that change | signoff mutants, CI, runs/16-third-signoff.rst |
+| mutants | the sign-off's bar | passes; 30 of 30 and 19 of 20 control mutants caught; the one survivor (the dma1 address unit's `stepping` stuck at 1) changes no port, since the register that it clocks then reloads its own value, and `make gate-check` fails on that change | signoff mutants, CI, runs/18-fourth-signoff.rst |
 
 ## Layout of the repository
 
