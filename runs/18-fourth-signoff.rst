@@ -77,7 +77,7 @@ Own checks on the same database
    * - ``make scan-check``
      - PASS, 8 chains of 1,875 or 1,876 flops, 15,006 of 15,006 scan flops traced and shifted
    * - ``make scan-capture``
-     - CAPTURE
+     - PASS, 4 patterns loaded, captured and unloaded, 60,024 flop values against the netlist's own response with 0 mismatches, 64 of 64 clock gates open in shift, 15,006 of 15,008 flops on the chains (2,730 s)
    * - ``make vt-check``
      - PASS, 9,837 SLVT of 89,232 cells, 11.0% against 32%
    * - ``make xcheck``, ``make gate-check``
