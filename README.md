@@ -27,10 +27,10 @@ The block is **not signed off**. The RTL was frozen at commit 86256d7 and change
 | routing, LVS, DRC | clean | routing clean (0 violations, 0 shorts, 0 opens); LVS clean; DRC clean (0 violations in the judged rules) | runs/18-fourth-signoff.rst |
 | power (TT, bench workload) | reported | 96.8 mW with the macros' added power (68.0 mW in the macros), estimate | runs/18-fourth-signoff.rst |
 | SLVT share | at most 32% of cells | 11.0% of routed cells (9,837 of 89,232) | `make vt-check`, runs/18-fourth-signoff.rst |
-| signal routing M1 to M7 | M1 to M7 | M2 to M7 | floorplan check on the final database |
+| signal routing M1 to M7 | M1 to M7 | M2 to M7 | floorplan check on run 17's final database |
 | utilization | 52% of the free area at the start | 51.5% of 22,211 um2 before repair (CI placement), met; 61.3% at the final database of run 17 | floorplan check, runs/18-fourth-signoff.rst |
 | die | at most 47,700 um2, about 1.3:1 | 248.3 x 192.0 um (47,675 um2), 1.30:1 | specification, Floorplan |
-| scan | 8 chains balanced within one flop | 8 chains of 1,875 or 1,876 flops, shift simulation of the final netlist passes; load, capture and unload passes on run 10's netlist | `make scan-check`, runs/15-third-route.rst, runs/13-scan-capture.rst |
+| scan | 8 chains balanced within one flop | 8 chains of 1,875 or 1,876 flops, 15,006 of 15,008 flops on the chains; shift, and load, capture and unload with 4 patterns, pass on run 17's final netlist | `make scan-check`, `make scan-capture`, runs/18-fourth-signoff.rst |
 | no unknown control output after reset | none | none in 400 cycles | `make xcheck` |
 | idle address units gated | clock gate closed without a step or load | closed in every such cycle of the 12 bench runs | `make gate-check` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage, CI |
