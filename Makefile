@@ -34,7 +34,7 @@ PLACE_INPUTS := $(COMMON) $(FLOW_SDC) flow/place.tcl flow/$(DESIGN)/regions.tcl 
 CTS_INPUTS := $(COMMON) $(FLOW_SDC) flow/cts.tcl flow/$(DESIGN)/clock.tcl flow/clock.tcl flow/scan_order.tcl
 ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/global_route.tcl flow/$(DESIGN)/repair.tcl
 DETAIL_ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/detail_route.tcl
-ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/$(DESIGN)/eco_access.txt flow/parasitics.tcl
+ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/parasitics.tcl
 FINAL_INPUTS := $(COMMON) $(FLOW_SDC) flow/final.tcl flow/parasitics.tcl
 GDS_INPUTS := $(SETUP) flow/gds.sh
 
@@ -60,7 +60,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan global_place place cts route eco final gds views views-check check ci-flow image clean
+.PHONY: all synth floorplan global_place place cts route eco eco2 final gds views views-check check ci-flow image clean
 
 all: place
 
@@ -95,14 +95,28 @@ route: cts
 	$(call run_stage,5_route,5_1_global_route,$(DETAIL_ROUTE_INPUTS),5_route.odb,env NUM_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
 
 # Timing ECO on the routed database: repairs read extracted parasitics, and
-# only the nets that they touch are routed again.
+# only the nets that they touch are routed again. A round is
+# $(call eco_command,source,stage,seed list of pins without access).
+eco_command = sh -c "env ECO_SOURCE=$(1) ECO_STAGE=$(2) $(OPENROAD) flow/eco_extract.tcl \
+  && env ECO_SOURCE=$(1) ECO_STAGE=$(2) NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl \
+  && env ECO_STAGE=$(2) ECO_ACCESS_SEED=$(3) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) flow/eco_route.sh"
 eco: route
-	$(call run_stage,5_3_eco,5_route,$(ECO_INPUTS),5_3_eco.odb,sh -c "$(OPENROAD) flow/eco_extract.tcl && env NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl && env ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) flow/eco_route.sh",$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
+	$(call run_stage,5_3_eco,5_route,$(ECO_INPUTS) flow/$(DESIGN)/eco_access.txt,5_3_eco.odb,$(call eco_command,5_route,5_3_eco,flow/$(DESIGN)/eco_access.txt),$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
 
-# The final stage takes the ECO's database (ECO = 1, run 17 in runs/17);
-# ECO = 0 takes the detailed route's, as run 15 did.
-ECO ?= 1
-ifeq ($(ECO),1)
+# The second round starts from the first round's routed database, so that
+# the nets which the first round changed are timed from their extracted
+# wires, not from the placement estimate (runs/19).
+eco2: eco
+	$(call run_stage,5_4_eco,5_3_eco,$(ECO_INPUTS) flow/$(DESIGN)/eco2_access.txt,5_4_eco.odb,$(call eco_command,5_3_eco,5_4_eco,flow/$(DESIGN)/eco2_access.txt),$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
+
+# ECO counts the rounds that the final stage takes: 2 by default (runs/19),
+# 1 takes the first round's database (run 17 in runs/17), 0 the detailed
+# route's (run 15).
+ECO ?= 2
+ifeq ($(ECO),2)
+FINAL_SOURCE := 5_4_eco
+final: eco2
+else ifeq ($(ECO),1)
 FINAL_SOURCE := 5_3_eco
 final: eco
 else

@@ -1,5 +1,10 @@
 source flow/common.tcl
-load_stage 5_route
+# ECO_SOURCE is the routed database that a round starts from and ECO_STAGE
+# the name that it saves: 5_route and 5_3_eco in the first round, 5_3_eco
+# and 5_4_eco in the second (Makefile).
+set eco_source $::env(ECO_SOURCE)
+set eco_stage $::env(ECO_STAGE)
+load_stage $eco_source
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints flow
@@ -55,8 +60,8 @@ proc net_pins {} {
 # put 171 ps on the bank write data, read as met during the repair.
 rename_instance_nets
 estimate_parasitics -placement
-read_spef_corners $build_dir/5_route.spef
-report_stage_timing 5_3_eco.before
+read_spef_corners $build_dir/$eco_source.spef
+report_stage_timing $eco_stage.before
 set states_before [instance_states]
 set pins_before [net_pins]
 
@@ -120,11 +125,11 @@ dict for {name pins} [net_pins] {
   }
 }
 utl::info FLW 20 "ECO: [dict size $changed_insts] cells added, resized or moved; $rerouted nets to route again."
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/$eco_stage.congestion.rpt
 
 # The changed cells, for the record, and the repaired and legalized
 # database, from which flow/eco_route.sh routes.
-set handle [open $report_dir/5_3_eco.changed.txt w]
+set handle [open $report_dir/$eco_stage.changed.txt w]
 foreach name [lsort [dict keys $changed_insts]] {
   set inst [$block findInst $name]
   puts $handle "$name [[$inst getMaster] getName] [expr {[dict exists $states_before $name] ? "changed" : "added"}]"
@@ -135,5 +140,5 @@ dict for {name state} $states_before {
   }
 }
 close $handle
-report_stage_timing 5_3_eco.repaired
-save_stage 5_3_eco_placed
+report_stage_timing $eco_stage.repaired
+save_stage ${eco_stage}_placed

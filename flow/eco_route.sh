@@ -1,20 +1,21 @@
 #!/usr/bin/env bash
-# Detailed route of the ECO (flow/eco_route.tcl) from the legalized database
-# 5_3_eco_placed.odb. When the router stops on a pin without an access point
-# (DRT-1231), the pin is added to the list in reports/5_3_eco.access.txt and
-# the route starts again, at most ECO_ROUTE_ATTEMPTS times. Any other
-# failure, or a stop that names no pin, ends the stage with an error. The
-# list starts from flow/$DESIGN/eco_access.txt, the pins that an earlier
-# attempt on the same database stopped on.
+# Detailed route of an ECO round (flow/eco_route.tcl) from the legalized
+# database ${ECO_STAGE}_placed.odb. When the router stops on a pin without an
+# access point (DRT-1231), the pin is added to the list in
+# reports/$ECO_STAGE.access.txt and the route starts again, at most
+# ECO_ROUTE_ATTEMPTS times. Any other failure, or a stop that names no pin,
+# ends the stage with an error. The list starts from ECO_ACCESS_SEED, the
+# pins that an earlier attempt of the same round stopped on.
 set -euo pipefail
-: "${BUILD_DIR:?}" "${DESIGN:?}" "${ROUTE_THREADS:?}" "${ROUTE_LAST_PASS:?}"
+: "${BUILD_DIR:?}" "${ROUTE_THREADS:?}" "${ROUTE_LAST_PASS:?}" "${ECO_STAGE:?}" "${ECO_ACCESS_SEED:?}"
 attempts=${ECO_ROUTE_ATTEMPTS:-4}
-list=$BUILD_DIR/reports/5_3_eco.access.txt
-grep -v '^#' "flow/$DESIGN/eco_access.txt" > "$list" || true
+list=$BUILD_DIR/reports/$ECO_STAGE.access.txt
+[ -f "$ECO_ACCESS_SEED" ] || { echo "ECO route: no seed list $ECO_ACCESS_SEED"; exit 1; }
+grep -v '^#' "$ECO_ACCESS_SEED" > "$list" || true
 for attempt in $(seq 1 "$attempts"); do
-  log=$BUILD_DIR/logs/5_3_eco_route_$attempt.log
+  log=$BUILD_DIR/logs/${ECO_STAGE}_route_$attempt.log
   echo "ECO route attempt $attempt, log in $log, $(wc -l < "$list") pins listed"
-  if env NUM_THREADS="$ROUTE_THREADS" ROUTE_LAST_PASS="$ROUTE_LAST_PASS" ECO_ACCESS_PINS="$list" \
+  if env NUM_THREADS="$ROUTE_THREADS" ROUTE_LAST_PASS="$ROUTE_LAST_PASS" ECO_ACCESS_PINS="$list" ECO_STAGE="$ECO_STAGE" \
       openroad -no_init -no_splash -exit -threads "$ROUTE_THREADS" flow/eco_route.tcl > "$log" 2>&1; then
     echo "ECO route attempt $attempt: done"
     exit 0

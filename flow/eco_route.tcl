@@ -1,5 +1,6 @@
 source flow/common.tcl
-load_stage 5_3_eco_placed
+set eco_stage $::env(ECO_STAGE)
+load_stage ${eco_stage}_placed
 set block [ord::get_db_block]
 
 # ECO ROUTE
@@ -33,9 +34,27 @@ foreach name $names {
   }
 }
 utl::info FLW 41 "ECO route: [llength $names] pins without access listed, $cleared more nets to route again."
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_route.congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_stage}_route.congestion.rpt
+
+# A round whose repairs changed no net (every signal net of two or more pins
+# still has its wires) and listed no pin saves the database unrouted by the
+# router, since a detailed route would visit the whole die for nothing.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unrouted
+  }
+}
+utl::info FLW 42 "ECO route: $unrouted signal nets without wires."
+if {$unrouted == 0} {
+  save_stage $eco_stage
+  exit
+}
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $report_dir/5_3_eco.drc.rpt \
+detailed_route -output_drc $report_dir/$eco_stage.drc.rpt \
   -droute_end_iter $::env(ROUTE_LAST_PASS) -verbose 1
-save_stage 5_3_eco
+save_stage $eco_stage
