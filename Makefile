@@ -255,19 +255,23 @@ clock-report:
 	  CLOCK_REPORT=$(BUILD_DIR)/reports/$(CHECK_STAGE).clock.txt $(OPENROAD) tests/clock/report.tcl
 	@cat $(BUILD_DIR)/reports/$(CHECK_STAGE).clock.txt
 
-# The ECO's database against the detailed route's: no instance changed
-# outside the ECO's list, and the nets with new wires counted. Also run on
-# the bad case in tests/cases/eco_compare, where it must fail.
-ECO_CHECK_DIR = $(BUILD_DIR)/eco_check
+# An ECO round's database against its source: no instance changed outside
+# the round's list, and the nets with new wires counted. The first round by
+# default; make eco-check ECO_CHECK_SOURCE=5_3_eco ECO_CHECK_STAGE=5_4_eco
+# for the second. Also run on the bad case in tests/cases/eco_compare, where
+# it must fail.
+ECO_CHECK_SOURCE ?= 5_route
+ECO_CHECK_STAGE ?= 5_3_eco
+ECO_CHECK_DIR = $(BUILD_DIR)/eco_check/$(ECO_CHECK_STAGE)
 .PHONY: eco-check
 eco-check:
 	@mkdir -p $(ECO_CHECK_DIR)
-	env STATE_DB=$(BUILD_DIR)/5_route.odb STATE_OUT=$(ECO_CHECK_DIR)/before.txt $(OPENROAD) tests/eco/state.tcl \
+	env STATE_DB=$(BUILD_DIR)/$(ECO_CHECK_SOURCE).odb STATE_OUT=$(ECO_CHECK_DIR)/before.txt $(OPENROAD) tests/eco/state.tcl \
 	  > $(ECO_CHECK_DIR)/before.log 2>&1 || { tail -n 5 $(ECO_CHECK_DIR)/before.log; exit 1; }
-	env STATE_DB=$(BUILD_DIR)/5_3_eco.odb STATE_OUT=$(ECO_CHECK_DIR)/after.txt $(OPENROAD) tests/eco/state.tcl \
+	env STATE_DB=$(BUILD_DIR)/$(ECO_CHECK_STAGE).odb STATE_OUT=$(ECO_CHECK_DIR)/after.txt $(OPENROAD) tests/eco/state.tcl \
 	  > $(ECO_CHECK_DIR)/after.log 2>&1 || { tail -n 5 $(ECO_CHECK_DIR)/after.log; exit 1; }
 	python3 tests/eco/compare.py $(ECO_CHECK_DIR)/before.txt $(ECO_CHECK_DIR)/after.txt \
-	  $(BUILD_DIR)/reports/5_3_eco.changed.txt $(BUILD_DIR)/reports/5_3_eco.access.txt
+	  $(BUILD_DIR)/reports/$(ECO_CHECK_STAGE).changed.txt $(BUILD_DIR)/reports/$(ECO_CHECK_STAGE).access.txt
 	@if python3 tests/eco/compare.py tests/cases/eco_compare/before.txt tests/cases/eco_compare/after_bad.txt \
 	  tests/cases/eco_compare/changed.txt tests/cases/eco_compare/access.txt > $(ECO_CHECK_DIR)/bad.log 2>&1; then \
 	  echo "eco-check: the comparison did not fail on the bad case"; exit 1; fi

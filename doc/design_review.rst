@@ -163,7 +163,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 Closure findings
 ----------------
 
-The second whole sign-off (runs/11) left setup, hold, slew and the port-register skew open. Each class below was traced to its cause in the reports of runs 10 and 11, fixed where it arises, and judged in the trials of runs/14 before the third route (runs/15). The result column names the run that measured it.
+The second whole sign-off (runs/11) left setup, hold, slew and the port-register skew open. Each class below was traced to its cause in the reports of runs 10 and 11, fixed where it arises, and judged in the trials of runs/14 before the third route (runs/15). The result column names the run that measured it. Run 21's sign-off of run 19's database passes.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
    * - C1
      - Every one of the 356 setup misses at SS starts at the line queue's one-hot read pointer. Each pointer bit selected a whole 266-bit line for both oldest entries, about 530 gates spread over the store behind eight buffers in series.
      - The pointer is kept in nine copies, one for each 32-bit slice of the store and one for the line number (RTL 10fcb01). ``make equiv-lineq`` proves the line queue equal to 58ca900 by induction on register correspondence. Bench, coverage and mutants pass.
-     - Setup at SS -21.7 ps on 18 endpoints, -0.109 ns in all, against -112.4 ps on 356 endpoints and -8.64 ns (run 16). The worst path now runs from the line queue's count into ``second_data``.
+     - Setup at SS -21.7 ps on 18 endpoints, -0.109 ns in all, against -112.4 ps on 356 endpoints and -8.64 ns (run 16). The worst path now runs from the line queue's count into ``second_data``. After the two ECO rounds setup at SS is met, +3.9 ps on the bank write data of quad 0, and the sign-off passes (runs/19, runs/21).
    * - C2
      - The worst path read -18.4 ps at global routing and -112.4 ps extracted. Capacitance, length and layers of its nets matched, but the routed trees of nets with 10 or more sinks have 12 to 22% more resistance from driver to sink than the estimate's trees.
      - The global route stage raises M2 to M4 resistance by 30%, which brought the worst 100 extracted endpoints of run 10 to 1.5 ps of the estimate (sd 5.4 ps).
@@ -184,19 +184,19 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
    * - C3
      - The tree spread its register clock pins over 141 ps at SS, and 6,866 hold buffers went in after it, 4,425 strings of them ending on a scan input. A scan link between two leaves carries their skew and the derates of the unshared clock path.
      - The tree is balanced to a 40 ps window below its latest register pin with strings of delay buffers, and the chains are walked leaf by leaf after the tree, so that 91% of the links lie inside a leaf.
-     - Routed register skew at SS 77.3 ps and at FF 52.8 ps, against 141.6 and 93.8 ps in run 10, by the own report (``make clock-report``). Hold cells in the final database 856, against 8,431, and 912 after the ECO's 56 (runs/18). The 40 ps window acts as 60 ps, because a string is only added for a whole step (runs/15). The 50 ps target is missed. Port-register skew 46.1 ps at SS against 58.8 ps, met at every corner (run 18).
+     - Routed register skew at SS 77.3 ps and at FF 52.8 ps, against 141.6 and 93.8 ps in run 10, by the own report (``make clock-report``). Hold cells in the final database 856, against 8,431, and 912 after the ECO's 56 (runs/18). The 40 ps window acts as 60 ps, because a string is only added for a whole step (runs/15). The 50 ps target is missed. A trial of the tree stage alone with a 25 ps window and strings rounded to the nearest step gave 37.2 ps after the tree against 62.1, and 429 hold buffers against 659, with the mean insertion 18 ps later (runs/20, not routed, not in the flow); the second ECO round left 916 hold cells (runs/19). Port-register skew 46.2 ps at SS against 58.8 ps, met at every corner (run 21).
    * - C4
      - The 14 hold misses at FF (-4.0 ps) end on bank address and write-data pins. The SRAM's clock pin arrives about 60 ps after its launching flops at FF and its library hold time is 50 ps. The 10% derate of the typical-only macro view is on its cell delays and plays no part, and the flow reads the same constraints as sign-off.
      - Hold is repaired on extracted parasitics in the ECO stage. No extra margin was added.
-     - No hold miss at a bank pin in run 16. After the ECO's 56 hold buffers, hold is met at every corner in both modes, +4.4 ps at FF (run 18).
+     - No hold miss at a bank pin in run 16. After the ECO's 56 hold buffers, hold is met at every corner in both modes, +4.4 ps at FF (run 18). The second round added 4 at bank write-data pins, and hold is +2.8 ps at FF in run 21.
    * - C5
      - The 333 pins over the slew limit at SS lie on 76 logic nets of 60 to 137 um left to x1 drivers. No clock, scan enable, reset, channel or SRAM output net is among them.
      - Nets over 50 um are buffered at placement, and every repair keeps a 15% slew margin. At global routing the length limit put 18 buffers over the macros where legalization failed, so it is applied at placement only.
-     - 28 pins over at SS (worst 335 ps), 18 at TT and 22 at FF in run 16, against 333, 27 and 28 in run 11. After the ECO none is over at any corner, worst 294.4 ps at FF (run 18).
+     - 28 pins over at SS (worst 335 ps), 18 at TT and 22 at FF in run 16, against 333, 27 and 28 in run 11. After the ECO none is over at any corner, worst 294.4 ps at FF (runs 18 and 21).
    * - C6
-     - The ECO stage's detailed route failed with 1.1 million violations in run 10. Extraction in the same session drops the router's patch shapes (170,885 before, 0 after). On run 15's database the route then stopped on a pin without an access point (DRT-1231) on a net that the ECO had not touched, and the repairs timed the nets that they changed with wire-load models, since the session had parasitics only from the SPEF.
-     - Extraction runs in a session of its own. The stage saves its legalized database and routes from it, and a route that stops on such a pin starts again with that pin's net routed from its pins. Changed nets keep the placement estimate, and the SPEF replaces it on every other net. ``make eco-check`` shows that no cell outside the ECO's list changed.
-     - The stage runs through in 91 minutes, 77 of them in the route, which converges from 1,818 violations after its first pass to 0 after 6 passes (runs/17). Slew and hold are repaired. Setup reads -9.9 ps and -113.6 ps TNS in the flow, on the bank write data behind a buffer that the slew repair put at the wrong end of a 77-load net.
+     - The ECO stage's detailed route failed with 1.1 million violations in run 10. Extraction in the same session drops the router's patch shapes (170,885 before, 0 after). On run 15's database the route then stopped on a pin without an access point (DRT-1231) on a net that the ECO had not touched, and the repairs timed the nets that they changed with wire-load models, since the session had parasitics only from the SPEF. After that was fixed, the nets that the repair changed were still timed on the placement estimate, which one 77-load net missed by about 20 ps once routed.
+     - Extraction runs in a session of its own. The stage saves its legalized database and routes from it, and a route that stops on such a pin starts again with that pin's net routed from its pins. Changed nets keep the placement estimate, and the SPEF replaces it on every other net. A second round repairs again from the first round's routed database, so that the first round's changes are timed from their extraction. ``make eco-check`` shows for each round that no cell outside its list changed.
+     - First round: 117 cells, route from 1,818 violations to 0 in 82 min; setup at SS -9.9 ps in the flow (runs/17, repeated exactly in runs/19). Second round: 16 cells, route from 639 violations to 0 in 82 min; setup at SS +3.9 ps, hold +20.3 / +2.8 ps at SS / FF, no slew violator (runs/19). Both rounds take 3 hours, since each route's first passes visit the whole die.
    * - C7
      - The first detailed route pass of run 10 left 29,322 violations and the route took 2 h 23 min.
      - No change was aimed at it in this round.

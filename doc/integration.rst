@@ -3,7 +3,7 @@ Siguniang-SEQ integration notes
 
 Siguniang-SEQ, the VLIW bundle sequencer of the compute tile, is placed once in every tile. The chip has 64 tiles, so the block is placed 64 times from one set of views. It is a flat ASAP7 hard block with one clock ``clk`` at 850 MHz (1176 ps) and a scan shift mode at 100 MHz. Its neighbours are the tile router on the north edge, the DMA engine on the west edge, which abuts the block, the matrix and vector engines on the east edge, which sit across the tile, and the tile's test controller on the south edge. The block takes its supply from the tile's bumps over it, through its own M8 and M9 straps. Port, packet and status formats are in the interface document (Siguniang-SEQ interface) and are not repeated here.
 
-The block is not signed off. Its whole sign-off on the final database, run 18, ends OPEN because setup in ``func`` at SS still misses by 9.9 ps. The views were written from the final database of run 17, which repaired run 15's routed database (RTL 10fcb01) after detailed routing and ran the final and GDS stages. Figures of that database, its clock report, its views and their readback are marked runs/17, and sign-off figures runs/18. The few that have no counterpart in runs 17 and 18 keep their older run and say that they were not measured again. For these notes only the pin table script was run, on run 17's abstract. Nothing was timed, extracted or simulated for them.
+The block is signed off. Its whole sign-off on the final database, run 21, ends ``SIGNOFF PASS`` with 28 checks passed, and setup in ``func`` at SS, which run 18 left open at -9.9 ps, is met by 3.9 ps. The views were written from the final database of run 19, which repaired run 15's routed database (RTL 10fcb01) in two rounds of the timing ECO after detailed routing and ran the final and GDS stages. Figures of that database, its clock report, its views and their readback are marked runs/19. Sign-off figures, and those of the own checks that ran beside the sign-off on the same database, are marked runs/21. The few that have no counterpart in runs 19 and 21 keep their older run and say that they were not measured again. For these notes only the pin table script was run, on run 19's abstract. Nothing was timed, extracted or simulated for them.
 
 Outline and placement
 ---------------------
@@ -42,14 +42,14 @@ West edge abutment
 The DMA engine abuts the west edge. Abutment needs the following from the engine and the tile:
 
 - The engine's 208 DMA pins must meet the block's pins on M4 at the same y positions (see Pin map). The block's pins are 0.024 um wide, two M4 tracks (0.096 um) apart, and reach 0.084 um into the block from its edge. The two slots' pins are interleaved. Where the engine's pins cannot match these positions, the tile must leave a routing channel between the two blocks.
-- The pin positions are chosen by the pin placer at floorplan, inside the west edge's region (y = 2.16 to 141.01 um, below the descriptor macros). They can move when the netlist changes, so the engine must take them from the abstract of the views that it is given, now run 17's. The flow has no fixed pin map for this edge.
+- The pin positions are chosen by the pin placer at floorplan, inside the west edge's region (y = 2.16 to 141.01 um, below the descriptor macros). They can move when the netlist changes, so the engine must take them from the abstract of the views that it is given, now run 19's. The flow has no fixed pin map for this edge.
 - The engine's registers at the DMA pins should be clocked at the mean arrival at the block's registers, because the west budget of 470 ps, the smallest of the three functional edges, counts from that edge (see Port timing).
-- DRC across the abutment is the tile's check. The block's DRC ran on one fifth of its own die and never with a neighbour (runs/18).
+- DRC across the abutment is the tile's check. The block's DRC ran on one fifth of its own die and never with a neighbour (runs/21).
 
 Pin map
 -------
 
-The tables below were generated from run 17's abstract (``build/seq/views/seq_top.lef``) by ``tclsh tests/views/pin_table.tcl LEF``. They are the same, line for line, as the tables generated from run 10's abstract, so no pin moved between the two runs. Positions are the centres of the pin shapes in um from the die's lower left corner, in y on the west and east edges and in x on the north and south edges. Groups on one edge can interleave, so a group's span can overlap its neighbours'. The exact shape of every pin is in the abstract. Run 17's abstract has 696 signal pins: 197 on the north edge and 19 on the south edge on M5, 208 on the west edge and 272 on the east edge on M4.
+The tables below were generated from run 19's abstract (``build/seq/views/seq_top.lef``) by ``tclsh tests/views/pin_table.tcl LEF``. They are the same, line for line, as the tables generated from the abstracts of runs 17 and 10, so no pin moved between those runs. Positions are the centres of the pin shapes in um from the die's lower left corner, in y on the west and east edges and in x on the north and south edges. Groups on one edge can interleave, so a group's span can overlap its neighbours'. The exact shape of every pin is in the abstract. Run 19's abstract has 696 signal pins: 197 on the north edge and 19 on the south edge on M5, 208 on the west edge and 272 on the east edge on M4.
 
 .. list-table:: Signal pins by group
    :header-rows: 1
@@ -383,7 +383,7 @@ The tables below were generated from run 17's abstract (``build/seq/views/seq_to
 Port timing
 -----------
 
-Every functional input and output is registered next to its pin, and no path runs from an input pin to an output pin without a register. The budgets below are the tile's share of the period at each edge, outside the block. Both modes count them from the clock edge as it arrives at the block's registers on average, not from the ``clk`` pin. The constraints call ``at_mean_arrival clk`` from the sign-off command's SDC library, which sets every input and output delay against a register clock pin whose arrival is the mean. The written SDC views name that pin (``u_slot_dma1.entries[579]$_DFF_P_/CLK`` in run 17's func view and ``u_loop.start_pc[12]$_SDFFE_PP0P_/CLK`` in its shift view), so they can be read only with the block's netlist. The mean arrival for each corner is in Clock.
+Every functional input and output is registered next to its pin, and no path runs from an input pin to an output pin without a register. The budgets below are the tile's share of the period at each edge, outside the block. Both modes count them from the clock edge as it arrives at the block's registers on average, not from the ``clk`` pin. The constraints call ``at_mean_arrival clk`` from the sign-off command's SDC library, which sets every input and output delay against a register clock pin whose arrival is the mean. The written SDC views name that pin (``quad_ret_data[137]$_DFFE_PP_/CLK`` in run 19's func view and ``u_lineq.entry[2569]$_DFFE_PP_/CLK`` in its shift view), so they can be read only with the block's netlist. Both pins differ from those in run 17's views, so an SDC view must be used with the netlist of the same run. The mean arrival for each corner is in Clock.
 
 .. list-table:: Functional mode (1176 ps)
    :header-rows: 1
@@ -454,7 +454,7 @@ The sign-off applies the same terms in both modes: 35 ps of setup and 10 ps of h
 Clock
 -----
 
-``clk`` enters at one M5 pin in the middle of the south edge. The tree inside the block is built after placement from LVT buffers and reaches 15,028 register clock pins, those of the 15,008 flops and the 20 SRAMs (runs/18). Its 64 clock gates sit ahead of the gated flops, and SRAM clocks are not gated. The same tree serves both modes, and the sign-off reports the same arrivals in ``shift`` as in ``func`` (runs/18).
+``clk`` enters at one M5 pin in the middle of the south edge. The tree inside the block is built after placement from LVT buffers and reaches 15,028 register clock pins, those of the 15,008 flops and the 20 SRAMs (runs/21). Its 64 clock gates sit ahead of the gated flops, and SRAM clocks are not gated. The same tree serves both modes, and the sign-off reports the same arrivals in ``shift`` as in ``func`` (runs/21).
 
 .. list-table:: Clock of the routed block, func
    :header-rows: 1
@@ -466,31 +466,31 @@ Clock
      - ``clk`` insertion in the model, earliest rise / fall (ps)
      - ``clk`` insertion in the model, latest rise / fall (ps)
    * - SS
-     - 330.7 (runs/18)
-     - 376.7 (runs/18)
-     - 46.1, none of 728 registers over (runs/18)
-     - 271.6 / 291.7 (runs/17)
-     - 353.7 / 384.6 (runs/17)
+     - 330.5 (runs/21)
+     - 376.7 (runs/21)
+     - 46.2, none of 728 registers over (runs/21)
+     - 271.6 / 293.4 (runs/19)
+     - 353.6 / 384.5 (runs/19)
    * - TT
-     - 247.0 (runs/18)
-     - 286.4 (runs/18)
-     - 39.4, none over (runs/18)
-     - 207.7 / 221.7 (runs/17)
-     - 277.8 / 298.1 (runs/17)
+     - 246.8 (runs/21)
+     - 286.3 (runs/21)
+     - 39.5, none over (runs/21)
+     - 207.6 / 221.6 (runs/19)
+     - 277.7 / 298.0 (runs/19)
    * - FF
-     - 200.6 (runs/18)
-     - 236.5 (runs/18)
-     - 35.9, none over (runs/18)
-     - 170.7 / 178.0 (runs/17)
-     - 234.4 / 249.4 (runs/17)
+     - 200.5 (runs/21)
+     - 236.4 (runs/21)
+     - 35.9, none over (runs/21)
+     - 170.6 / 177.9 (runs/19)
+     - 234.4 / 249.3 (runs/19)
 
-The mean arrival and the port-register skew come from the sign-off report of run 18 on run 17's database. The port-register skew is the distance of the latest of the 728 registers that the sign-off counts as port registers from the mean, and its limit is 5% of the period (500 ps in shift). The latest one at every corner is a bank return data register (``quad_ret_data[960]``). The model's insertion delays are the ``clk`` pin's clock tree arcs in run 17's func models. The shift models give the same values to within 0.01 ps. The worst clock slew at a register clock pin was 40.2 ps at TT, within the 60 ps limit (runs/18).
+The mean arrival and the port-register skew come from the sign-off report of run 21 on run 19's database. The port-register skew is the distance of the latest of the 728 registers that the sign-off counts as port registers from the mean, and its limit is 5% of the period (500 ps in shift). The latest one at every corner is a bank return data register (``quad_ret_data[960]``). The model's insertion delays are the ``clk`` pin's clock tree arcs in run 19's func models. The shift models give the same values to within 0.01 ps. The worst clock slew at a register clock pin was 40.2 ps at TT, within the 60 ps limit (runs/21).
 
-For the tile's tree, the block's ``clk`` pin should be taken as a sink whose insertion delay is the mean arrival above, because the port budgets count from it. The mean arrival falls from 330.7 ps at SS to 200.6 ps at FF (runs/18). Where the tile's own latency to the registers next to the block scales differently between corners, the difference at each corner comes out of the budgets and hold margins as described in Port timing. The model must be timed with a propagated clock. With an ideal clock at the tile, the timer shifted the clock at the model's pin by the model's insertion delay in run 10's draft models (runs/12). This was not tried again with run 17's models.
+For the tile's tree, the block's ``clk`` pin should be taken as a sink whose insertion delay is the mean arrival above, because the port budgets count from it. The mean arrival falls from 330.5 ps at SS to 200.5 ps at FF (runs/21). Where the tile's own latency to the registers next to the block scales differently between corners, the difference at each corner comes out of the budgets and hold margins as described in Port timing. The model must be timed with a propagated clock. With an ideal clock at the tile, the timer shifted the clock at the model's pin by the model's insertion delay in run 10's draft models (runs/12). This was not tried again with the models of runs 17 and 19.
 
-Run 17's clock tree was built in run 15, whose routed database the ECO stage repaired. The builder balances levels across the clock gates. After the tree, strings of ``BUFx2_ASAP7_75t_L`` delay buffers, in steps of 20 ps, bring every register clock pin (free and gated flops and SRAMs) within a 40 ps window below the latest one at SS, on the placement's estimate. The project's clock report on run 17's extracted database gives the following (runs/17):
+Run 19's clock tree was built in run 15, whose routed database the ECO stage repaired in two rounds. The builder balances levels across the clock gates. After the tree, strings of ``BUFx2_ASAP7_75t_L`` delay buffers, in steps of 20 ps, bring every register clock pin (free and gated flops and SRAMs) within a 40 ps window below the latest one at SS, on the placement's estimate. The project's clock report on run 19's extracted database gives the following (runs/19):
 
-.. list-table:: Arrival at the register clock pins, run 17
+.. list-table:: Arrival at the register clock pins, run 19
    :header-rows: 1
 
    * - corner
@@ -503,45 +503,45 @@ Run 17's clock tree was built in run 15, whose routed database the ECO stage rep
      - free flops
      - 9,158
      - 328.4
-     - 355.7
-     - 405.7
+     - 355.6
+     - 405.6
    * - SS, latest arrival
      - gated flops
      - 5,848
-     - 336.8
-     - 350.5
-     - 365.0
+     - 336.7
+     - 350.2
+     - 364.6
    * - SS, latest arrival
      - SRAMs
      - 20
      - 332.5
-     - 356.9
-     - 369.4
+     - 356.7
+     - 369.3
    * - FF, earliest arrival
      - free flops
      - 9,158
      - 172.3
-     - 188.4
+     - 188.3
      - 225.1
    * - FF, earliest arrival
      - gated flops
      - 5,848
-     - 175.4
-     - 185.0
-     - 196.0
+     - 176.4
+     - 184.8
+     - 195.0
    * - FF, earliest arrival
      - SRAMs
      - 20
-     - 176.4
-     - 189.5
+     - 176.3
+     - 189.4
      - 199.9
 
-Over all register clock pins the skew is 77.3 ps at SS and 52.8 ps at FF, so the routed tree is wider than the 40 ps window set on the estimate and than the project's own target of 50 ps at SS. The mean insertion is 353.7 ps at SS and 187.1 ps at FF. The report counts 912 hold cells in the database.
+Over all register clock pins the skew is 77.3 ps at SS and 52.8 ps at FF, as in run 17, so the routed tree is wider than the 40 ps window set on the estimate and than the project's own target of 50 ps at SS. The mean insertion is 353.5 ps at SS and 187.0 ps at FF. The report counts 916 hold cells in the database against 912 in run 17, and the second ECO round added 4 hold buffers (runs/19).
 
 Power
 -----
 
-The block's supply pins are its M8 and M9 straps, 1.6 um wide. Each rail has one strap every 10.8 um on each layer, and the two rails are 5.4 um apart. The M8 straps run east to west across the core and the M9 straps north to south. Below them the block's own grid runs through M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps cross the macros' M4 supply pins. The table was generated from run 17's abstract together with the pin map and is the same as run 10's.
+The block's supply pins are its M8 and M9 straps, 1.6 um wide. Each rail has one strap every 10.8 um on each layer, and the two rails are 5.4 um apart. The M8 straps run east to west across the core and the M9 straps north to south. Below them the block's own grid runs through M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps cross the macros' M4 supply pins. The table was generated from run 19's abstract together with the pin map and is the same as those of runs 17 and 10.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -605,9 +605,9 @@ A tile that places the bumps at another offset from the block's origin, or mirro
    * - figure
      - value
    * - static IR drop, bump-fed
-     - 1.03% on VDD and 1.16% on VSS, against 3% per rail (runs/18)
+     - 1.03% on VDD and 1.16% on VSS, against 3% per rail (runs/21)
    * - power at TT in the bench's workload
-     - 96.8 mW, of which 68.0 mW in the 20 macros (runs/18)
+     - 96.8 mW, of which 68.0 mW in the 20 macros (runs/21)
    * - power added for each bank (``fakeram_256x64``)
      - 0.58 mW on top of its Liberty power, 3 mW in all at full rate
    * - power added for each descriptor macro (``fakeram7_64x256``)
@@ -618,7 +618,7 @@ Each macro's Liberty power in the workload is about 2.42 mW (runs/08, not measur
 Keep-out
 --------
 
-The south-east corner of the die, x = 234.346 to 248.346 um and y = 0 to 14 um, is kept free for the tile's thermal and process monitor on every layer up to M7. It holds no row, standard cell, pin or wire of the block on M1 to M7, and the abstract's obstructions leave exactly this square open. The floorplan check's keep-out items (empty, blocked to routing and to placement) pass on run 17's final database (runs/18), and its abstract passed the readback's obstruction check (runs/17).
+The south-east corner of the die, x = 234.346 to 248.346 um and y = 0 to 14 um, is kept free for the tile's thermal and process monitor on every layer up to M7. It holds no row, standard cell, pin or wire of the block on M1 to M7, and the abstract's obstructions leave exactly this square open. The floorplan check's keep-out items (empty, blocked to routing and to placement) pass on run 19's final database (runs/21), and its abstract passed the readback's obstruction check (runs/19).
 
 Above the keep-out the block's supply straps cross it:
 
@@ -678,7 +678,7 @@ Scan
 
 Every flop of the block except the reset synchronizer's two is a scan flop, in 8 chains balanced within one flop and ordered leaf by leaf along the clock tree. Each chain has its own ``scan_in`` and ``scan_out`` pin on the south edge, under the chain's slice of the block, from west to east (see Pin map). Shift runs at 100 MHz with ``scan_en`` high. The chains are inserted in layout, so the RTL ties ``scan_out`` low and only the netlist has the chains.
 
-.. list-table:: Chains of run 17 (runs/17)
+.. list-table:: Chains of run 19 (runs/19)
    :header-rows: 1
 
    * - chain
@@ -720,19 +720,19 @@ Every flop of the block except the reset synchronizer's two is a scan flop, in 8
 
 The scan flops are the kit's SDFH cells, which have only a QN output, and each flop's QN drives the next flop's SI. The data therefore inverts at every link, so a chain of odd length inverts from ``scan_in`` to ``scan_out`` and the state of each flop alternates in polarity along the chain. The pattern tool must take each flop's polarity from its place in the chain order.
 
-- ``scan_en`` is active high. It drives the SE pins of all 15,006 scan flops and the SE pins of the 64 clock gates, each without inversion (runs/17). On a clock gate SE is the test enable, which passes the clock while it is high, so every gated flop shifts. With ``scan_en`` low in capture, the clock gates follow their functional enables.
+- ``scan_en`` is active high. It drives the SE pins of all 15,006 scan flops and the SE pins of the 64 clock gates, each without inversion (runs/19). On a clock gate SE is the test enable, which passes the clock while it is high, so every gated flop shifts. With ``scan_en`` low in capture, the clock gates follow their functional enables.
 - The reset synchronizer's two flops (``u_reset_sync.stage1`` and ``rst_sync``) are outside the chains. Their output follows ``rst_n`` alone, so ``rst_n`` must be held steady through shift and capture. The project's shift and capture testbenches hold it high.
 - The 20 SRAM macros are not scanned and are black boxes to the chains, and the block has no memory BIST. Registers that capture from the macros' outputs (the quad return registers, for example) see only what the pattern tool's model of the macros gives them.
 - The time that ``scan_en`` takes to settle across its 15,070 SE pins is not reported, because both modes hold it constant and the models have no arc for it. The test controller must allow for it between shift and capture.
 
-``make views`` writes the scan description (``seq_top_scan.txt``), which gives the polarity of ``scan_en`` at every SE pin, each chain's ports, length and polarity, the flops and macros outside the chains with the reason for each, and the order of every chain from its ``scan_in``. It is traced from the delivered netlist, and it fails when an SE pin does not come from ``scan_en`` without inversion or when a flop stays outside the chains for no known reason. The shift simulation (``make scan-check``) of run 17's final netlist flushed all 8 chains and compared 512 bits over 1,940 edges (runs/18). Load, capture and unload (``make scan-capture``) passed on run 17's final netlist with 4 patterns, 60,024 flop values compared against the netlist's own response and no mismatch, and all 64 clock gates open in shift (runs/18). 15,006 of the 15,008 flops are on the chains.
+``make views`` writes the scan description (``seq_top_scan.txt``), which gives the polarity of ``scan_en`` at every SE pin, each chain's ports, length and polarity, the flops and macros outside the chains with the reason for each, and the order of every chain from its ``scan_in``. It is traced from the delivered netlist, and it fails when an SE pin does not come from ``scan_en`` without inversion or when a flop stays outside the chains for no known reason. The shift simulation (``make scan-check``) of run 19's final netlist flushed all 8 chains and compared 512 bits over 1,940 edges (runs/21). Load, capture and unload (``make scan-capture``) passed on run 19's final netlist with 4 patterns, 60,024 flop values compared against the netlist's own response and no mismatch, and all 64 clock gates open in shift (runs/21). 15,006 of the 15,008 flops are on the chains.
 
-Since run 15 the chains are stitched again after the clock tree, so that the flops of one clock leaf follow each other. Run 17's chains hold 80 more flops than run 10's (15,006 against 14,926), 10 more in each chain, with the same polarities. The order differs from run 10's, so the pattern tool must take it from the scan description of run 17's views.
+Since run 15 the chains are stitched again after the clock tree, so that the flops of one clock leaf follow each other. Run 19's chains have the same lengths and polarities as run 17's, and like them hold 80 more flops than run 10's (15,006 against 14,926), 10 more in each chain. The order differs from run 10's and was not compared with run 17's, so the pattern tool must take it from the scan description of run 19's views.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final database into ``$(BUILD_DIR)/views``, and ``make views-check`` reads them back against that database. The set for the tile is in ``build/seq/views`` and was written from run 17's final database (runs/17). Its README names commit 42eaa4e and the models and scan description name 3f00fa9, each with local changes. The draft set in ``build/run10/views`` (runs/12) only tested the scripts and must not be used.
+``make views`` writes the views of the final database into ``$(BUILD_DIR)/views``, and ``make views-check`` reads them back against that database. The set for the tile is in ``build/seq/views`` and was written from run 19's final database (runs/19). Its README, the models and the scan description name commit 4ce12d3 with local changes. The draft set in ``build/run10/views`` (runs/12) only tested the scripts and must not be used.
 
 .. list-table::
    :header-rows: 1
@@ -760,19 +760,19 @@ Hand-off views
    * - ``README.txt``
      - the database and commit that the views come from, and the script that made each file
 
-The readback compares the abstract's pins with the database rectangle by rectangle, checks that every signal pin touches the die's edge, that the supply pins lie on M8 and M9 only and that the obstructions cover M1 to M7 exactly but for the keep-out. It passed on run 17's views, with 698 pins against 698 in the database, for the func and the shift models at SS, TT and FF (runs/17). ``make views-check`` also required the readback to fail on a copy of the abstract with ``clk`` moved by 0.2 um, and the scan description to fail on a netlist with an inverted SE and an unscanned flop, and both did. The readback also times 7 inputs and 7 outputs through the models in a tile netlist and compares them with the block.
+The readback compares the abstract's pins with the database rectangle by rectangle, checks that every signal pin touches the die's edge, that the supply pins lie on M8 and M9 only and that the obstructions cover M1 to M7 exactly but for the keep-out. It passed on run 19's views, with 698 pins against 698 in the database, for the func and the shift models at SS, TT and FF (runs/19). ``make views-check`` also required the readback to fail on a copy of the abstract with ``clk`` moved by 0.2 um, and the scan description to fail on a netlist with an inverted SE and an unscanned flop, and both did. The readback also times 7 inputs and 7 outputs through the models in a tile netlist and compares them with the block.
 
 The views have these known limits:
 
-- A model holds one clock-to-output value for each output arc, the latest. The tile's hold check at an output therefore sees data 28.1 to 52.8 ps later than the block's earliest at SS and 14.5 to 29.9 ps later at FF (runs/17, 7 outputs). This is optimistic for hold at the tile. Until the models carry the earliest value, hold on the paths from the block's outputs should be timed with the block's netlist and SPEF.
-- The models are written as the timer measures them, without derates, uncertainty or driving cells. Against the block with the sign-off's derates and drivers they ask 49 to 51 ps less hold at SS, 30 to 32 ps at TT and 21 to 23 ps at FF, and give a latest clock-to-output 43 to 48 ps earlier at SS. Setup differs by -17 to +4 ps (runs/17). The tile applies its own derates and clock driver to the model, which recovers part of this. How much was not measured.
-- Input setup and hold in the models equal the block's figures under the same conditions to 0.1 ps at every corner, and the latest clock-to-output lies 12.8 to 14.3 ps above the block's at SS, 8.8 to 9.3 ps at TT and 6.2 to 6.5 ps at FF (runs/17). Only 14 ports were compared, all in ``func``. The shift models were read and timed but not compared with the block. They give the same 84 port figures as the func models.
+- A model holds one clock-to-output value for each output arc, the latest. The tile's hold check at an output therefore sees data 28.1 to 52.8 ps later than the block's earliest at SS and 14.5 to 29.9 ps later at FF (runs/19, 7 outputs). This is optimistic for hold at the tile. Until the models carry the earliest value, hold on the paths from the block's outputs should be timed with the block's netlist and SPEF.
+- The models are written as the timer measures them, without derates, uncertainty or driving cells. Against the block with the sign-off's derates and drivers they ask 49 to 51 ps less hold at SS, 30 to 31 ps at TT and 21 to 23 ps at FF, and give a latest clock-to-output 43 to 48 ps earlier at SS. Setup differs by -17 to +4 ps (runs/19). The tile applies its own derates and clock driver to the model, which recovers part of this. How much was not measured.
+- Input setup and hold in the models equal the block's figures under the same conditions to 0.1 ps at every corner, and the latest clock-to-output lies 12.8 to 14.3 ps above the block's at SS, 8.8 to 9.3 ps at TT and 6.2 to 6.6 ps at FF (runs/19). Only 14 ports were compared, all in ``func``. The shift models were read and timed but not compared with the block. They give the same 84 port figures as the func models.
 - ``scan_en`` has no arc, since both modes hold it constant. ``rst_n`` has a setup arc only. The 11 outputs ``rtr_sts_data[63]`` and ``rtr_sts_data[59:50]`` are tied low and have no arc.
-- The shift models equal the func models but for the ``clk`` pin's fall insertion, which differs by less than 0.01 ps (runs/17). Run 10's draft shift model at SS had an earliest clock rise 48.1 ps later than its func model (runs/12). Why that difference has gone was not looked into.
+- The shift models equal the func models but for the ``clk`` pin's fall insertion, which differs by less than 0.01 ps (runs/19). Run 10's draft shift model at SS had an earliest clock rise 48.1 ps later than its func model (runs/12). Why that difference has gone was not looked into.
 - The models list VDD and VSS as plain input pins without ``pg_pin`` groups. How a tile links them was not tried.
 - The abstract has no antenna data.
 - The SDC views set port delays against a register clock pin inside the block, so they need the block's netlist. They were not read back.
-- The GDS is a copy of the final stream and was not compared with the abstract. The physical netlist was not read back or compared with the layout.
+- The GDS is a copy of the final stream, with the same checksum as the stream that run 21 signed off, and was not compared with the abstract. The physical netlist was not read back or compared with the layout.
 - The sign-off command was not run on the views.
 - The SRAM macros have typical-only Liberty views, which every corner uses with 10% derates. Timing through the macros at SS and FF is therefore an estimate, in the models as in the block's sign-off.
 
@@ -787,22 +787,20 @@ The open items of the sign-off (``signoff/pending``) and the flow's own budgets,
    * - item
      - figure
      - effect at the tile
-   * - setup in ``func`` at SS
-     - -9.9 ps, 23 of 31,881 endpoints, -0.114 ns in all, the worst from ``start_valid`` to the write-data registers of bank 2 in quad 0 (runs/18)
-     - none on the port budgets, since the paths are inside the block, but the block does not yet meet setup at 850 MHz at SS
    * - utilization
-     - 61.3% of the 22,211 um2 free area at run 17's final database, against a starting utilization of 52% (runs/18)
+     - 61.3% of the 22,211 um2 free area at run 19's final database, against a starting utilization of 52% (runs/21)
      - none, the outline is fixed
    * - region budgets
-     - address-unit strips at 61.5% and 63.8%, crossbar and line queue at 65.0%, descriptor channels 675 nets against 715 and 724 tracks, at the placement of run 15 that run 17 starts from (runs/15), not measured again after the ECO
-     - none, the block routes with 0 violations (runs/18)
+     - address-unit strips at 61.5% and 63.8%, crossbar and line queue at 65.0%, descriptor channels 675 nets against 715 and 724 tracks, at the placement of run 15 that run 19 starts from (runs/15), not measured again after the two ECO rounds
+     - none, the block routes with 0 violations (runs/21)
 
-Hold, slew and the port-register skew, which were open on run 10's database, pass in run 18. Hold is met at every corner in both modes, with 4.4 ps at FF the least. No pin is over its slew or capacitance limit, and the worst slew is 294.4 ps at FF against 320 ps. The port-register skew is in Clock.
+Setup in ``func`` at SS, which run 18 left open, is met in run 21 and has left the list. The worst setup slack at SS is now +3.9 ps, and the worst path still runs from ``start_valid`` to the write-data registers of bank 2 in quad 0 (runs/21). Hold, slew and the port-register skew, which were open on run 10's database, pass as they did in run 18. Hold is met at every corner in both modes, with 2.8 ps at FF the least, on a scan path into ``u_slot_mtx.entries[861]``. No pin is over its slew or capacitance limit, and the worst slew is 294.4 ps at FF against 320 ps (runs/21). The port-register skew is in Clock.
 
-Run 17 is the first database of the block that was repaired after detailed routing. The ECO stage repaired hold and slew, but its setup repair timed the new net of one slew buffer on the placement's estimate, and the routed net is about 20 ps slower (runs/17). In run 17's own timing every one of the worst setup paths runs through that buffer. A second round of the ECO stage on run 17's database was not tried, so no run has yet shown setup met at SS.
+Run 19 repaired run 15's routed database in two rounds of the ECO stage. The first round repeated run 17 exactly and left setup at SS at -9.9 ps, because its repair had timed the new net of one slew buffer on the placement's estimate. The second round repaired again from the first round's extracted routed database, so the changed nets were timed from their wires. It added 10 cells and resized 6, and its route cost 7 ps of the +10.9 ps that the repair reported (runs/19). The margins left for setup at SS and hold at FF are small, +3.9 ps and +2.8 ps (runs/21).
 
 Other limitations:
 
-- The block is not signed off. DRC ran on 100 of the die's 500 windows, and the other four fifths were not checked. The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no devices (runs/18).
-- The views and figures in these notes come from run 17's database. A further ECO round or a rebuild to close setup will change them, and the pin positions can move as well, since the flow fixes only each edge's pin region.
+- The block is signed off by run 21 (``SIGNOFF PASS seq: 28 passed``). DRC ran on 100 of the die's 500 windows, and the other four fifths were not checked. The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no devices (runs/21).
+- The views and figures in these notes come from run 19's database. A rebuild will change them, and the pin positions can move as well, since the flow fixes only each edge's pin region.
+- Release 1.0 has not been made. Run 19's database was built on the folder of run 15, whose stages up to detailed route were up to date, and the block has not yet been rebuilt from an empty folder with both ECO rounds or signed off with ``--release``. Such a build takes about 7 h 45 min before the sign-off (runs/19).
 - Stated in their own sections: the estimates that rest on typical-only SRAM views (Power, Hand-off views), the share of the IR limit between the tile and the block (Power), the settling time of ``scan_en`` (Scan) and the limits of the views (Hand-off views).

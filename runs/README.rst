@@ -202,4 +202,34 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - 0 deck markers in the judged rules, LVS clean
      - 13,419 um2
 
-The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 17's final database (attempt B).
+   * - 19-second-eco-round
+     - 10fcb01
+     - timing ECO in two rounds on run 15's routed database (first round repeats 17 B exactly); final and GDS
+     - +10.9 repaired (estimate), +3.9 final (extracted)
+     - 0 final
+     - +20.3 / +2.8 final
+     - n/a
+     - 0 (second round 639 after the first pass, 6 passes)
+     - 13,420 (89,242 cells)
+
+   * - 20-clock-window-trial
+     - 10fcb01
+     - clock tree stage alone on run 15's placement, 25 ps window, strings rounded to the nearest step (not in the flow)
+     - -0.7 after the tree
+     - -0.7 after the tree
+     - +19.0 / +4.9 after the tree
+     - n/a
+     - n/a
+     - n/a (skew 37.2 ps after the tree, 429 hold buffers)
+
+   * - 21-fifth-signoff
+     - 10fcb01
+     - whole sign-off of run 19, SIGNOFF PASS
+     - +3.9 (sign-off, extracted)
+     - 0 (sign-off)
+     - met / met (sign-off, both modes, every corner)
+     - n/a
+     - 0 deck markers in the judged rules, LVS clean
+     - 13,420 um2
+
+The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 19's final database.

@@ -3,9 +3,9 @@
 
 Usage: compare.py BEFORE_STATE AFTER_STATE CHANGED_LIST ACCESS_LIST
 
-The states come from tests/eco/state.tcl, the changed list from the ECO's
-reports/5_3_eco.changed.txt (name, master, added/changed/removed) and the
-access list from reports/5_3_eco.access.txt. FAIL when an instance was
+The states come from tests/eco/state.tcl, the changed list from the ECO
+round's reports/<stage>.changed.txt (name, master, added/changed/removed)
+and the access list from reports/<stage>.access.txt. FAIL when an instance was
 added, removed, resized, moved or turned without being listed so, or when a
 listed one is unchanged. Nets are counted, not judged: those whose pins
 changed (new buffers, pin swaps), those on a listed instance or an access

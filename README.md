@@ -10,7 +10,7 @@ The floorplan by unit, from the same database, is `runs/floorplan.png`.
 
 ## Status
 
-The block is **not signed off**. The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both); the bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The third pass to GDS (runs/15-third-route.rst) has the read pointer in copies, a tree balanced to a skew window with the scan chains walked leaf by leaf, and a corrected wire model at global routing. The timing ECO stage then repaired its routed database and routed the change (runs/17-eco.rst). The whole sign-off of that database is run 18 (runs/18-fourth-signoff.rst): `SIGNOFF OPEN seq (not signed off): 27 passed; open: slack`. Only setup at SS is left, -9.9 ps on 23 endpoints. Every open item, with its figure, is in `signoff/pending`. Release 1.0 has not been made. The block is flat, so its timing is flat by construction.
+The block is **signed off** by run 21 (runs/21-fifth-signoff.rst): `SIGNOFF PASS seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, on the final database of run 19 (RTL 10fcb01, flow of 4ce12d3). The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both); the bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The third pass to GDS (runs/15-third-route.rst) has the read pointer in copies, a tree balanced to a skew window with the scan chains walked leaf by leaf, and a corrected wire model at global routing. The timing ECO then repairs its routed database in two rounds, the second from the first round's routed and extracted database (runs/17-eco.rst, runs/19-second-eco-round.rst). Run 19's final database and run 21's sign-off were made on the build folder of run 15, whose stages up to detailed route were up to date by their input hashes; no build from an empty folder has been run with the two ECO rounds, and release 1.0 has not been made, since such a build takes about 7 h 45 min before the sign-off. The one open item of the project's own, the region budgets, is in `signoff/pending`, and the own skew target of 50 ps is missed. The block is flat, so its timing is flat by construction.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -18,23 +18,23 @@ The block is **not signed off**. The RTL was frozen at commit 86256d7 and change
 | fetch latency, every bank | at most 5 cycles | 4 | signoff bench, `+test=banks` |
 | fetch latency spread | 0 | 0 | signoff bench, `+test=banks` |
 | semaphore increment to dependent issue | at most 5 cycles | 5 (second waiter), 4 (first) | signoff bench, `+test=sem` |
-| setup at SS with 5% OCV, func | met | -9.9 ps, 23 endpoints, -0.114 ns (after the timing ECO) | runs/18-fourth-signoff.rst, RTL 10fcb01 |
-| hold at SS and FF, both modes | met | met at every corner in both modes; worst +4.4 ps at FF | runs/18-fourth-signoff.rst |
-| port-register skew | the sign-off's limit (58.8 ps) | 46.1 ps at SS, 39.4 at TT, 35.9 at FF, 0 of 728 registers over | runs/18-fourth-signoff.rst |
-| clock skew, all register clock pins | 50 ps at SS (own target) | 77.3 ps at SS, 52.8 ps at FF (routed, own report); 62.1 ps after the tree (estimate); missed | `make clock-report`, runs/18-fourth-signoff.rst, runs/15-third-route.rst |
-| slew | Liberty's limits | met at every corner, worst 294.4 ps at FF against 320 | runs/18-fourth-signoff.rst |
-| IR drop per rail | at most 3% | 1.03% VDD, 1.16% VSS, bump-fed | runs/18-fourth-signoff.rst |
-| routing, LVS, DRC | clean | routing clean (0 violations, 0 shorts, 0 opens); LVS clean; DRC clean (0 violations in the judged rules) | runs/18-fourth-signoff.rst |
-| power (TT, bench workload) | reported | 96.8 mW with the macros' added power (68.0 mW in the macros), estimate | runs/18-fourth-signoff.rst |
-| SLVT share | at most 32% of cells | 11.0% of routed cells (9,837 of 89,232) | `make vt-check`, runs/18-fourth-signoff.rst |
-| signal routing M1 to M7 | M1 to M7 | M2 to M7 | floorplan check on run 17's final database |
-| utilization | 52% of the free area at the start | 51.5% of 22,211 um2 before repair (CI placement), met; 61.3% at the final database of run 17 | floorplan check, runs/18-fourth-signoff.rst |
+| setup at SS with 5% OCV, func | met | +3.9 ps, 0 endpoints below zero (after two ECO rounds); TT +123.6, FF +181.0 | runs/21-fifth-signoff.rst, RTL 10fcb01 |
+| hold at SS and FF, both modes | met | met at every corner in both modes; SS +20.3, TT +11.4, FF +2.8 ps | runs/21-fifth-signoff.rst |
+| port-register skew | the sign-off's limit (58.8 ps) | 46.2 ps at SS, 39.5 at TT, 35.9 at FF, 0 of 728 registers over | runs/21-fifth-signoff.rst |
+| clock skew, all register clock pins | 50 ps at SS (own target) | 77.3 ps at SS, 52.8 ps at FF (routed, own report); 62.1 ps after the tree (estimate); missed. A trial of the tree stage reached 37.2 ps after the tree (estimate, not routed) | `make clock-report`, runs/21-fifth-signoff.rst, runs/15-third-route.rst, runs/20-clock-window-trial.rst |
+| slew | Liberty's limits | met at every corner, worst 294.4 ps at FF against 320 | runs/21-fifth-signoff.rst |
+| IR drop per rail | at most 3% | 1.03% VDD, 1.16% VSS, bump-fed (estimate) | runs/21-fifth-signoff.rst |
+| routing, LVS, DRC | clean | routing clean (0 violations, 0 shorts, 0 opens); LVS clean (no device extraction); DRC clean (0 violations in the judged rules) | runs/21-fifth-signoff.rst |
+| power (TT, bench workload) | reported | 96.8 mW with the macros' added power (68.0 mW in the macros), estimate | runs/21-fifth-signoff.rst |
+| SLVT share | at most 32% of cells | 11.0% of routed cells (9,837 of 89,242) | `make vt-check`, runs/21-fifth-signoff.rst |
+| signal routing M1 to M7 | M1 to M7 | M2 to M7 | floorplan check on run 19's final database, runs/21-fifth-signoff.rst |
+| utilization | 52% of the free area at the start | 51.5% of 22,211 um2 before repair (CI placement), met; 61.3% at the final database of run 19 | floorplan check, runs/21-fifth-signoff.rst |
 | die | at most 47,700 um2, about 1.3:1 | 248.3 x 192.0 um (47,675 um2), 1.30:1 | specification, Floorplan |
-| scan | 8 chains balanced within one flop | 8 chains of 1,875 or 1,876 flops, 15,006 of 15,008 flops on the chains; shift, and load, capture and unload with 4 patterns, pass on run 17's final netlist | `make scan-check`, `make scan-capture`, runs/18-fourth-signoff.rst |
+| scan | 8 chains balanced within one flop | 8 chains of 1,875 or 1,876 flops, 15,006 of 15,008 flops on the chains; shift, and load, capture and unload with 4 patterns, pass on run 19's final netlist | `make scan-check`, `make scan-capture`, runs/21-fifth-signoff.rst |
 | no unknown control output after reset | none | none in 400 cycles | `make xcheck` |
 | idle address units gated | clock gate closed without a step or load | closed in every such cycle of the 12 bench runs | `make gate-check` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage, CI |
-| mutants | the sign-off's bar | passes; 30 of 30 and 19 of 20 control mutants caught; the one survivor (the dma1 address unit's `stepping` stuck at 1) changes no port, since the register that it clocks then reloads its own value, and `make gate-check` fails on that change | signoff mutants, CI, runs/18-fourth-signoff.rst |
+| mutants | the sign-off's bar | passes; 30 of 30 and 19 of 20 control mutants caught; the one survivor (the dma1 address unit's `stepping` stuck at 1) changes no port, since the register that it clocks then reloads its own value, and `make gate-check` fails on that change | signoff mutants, CI, runs/21-fifth-signoff.rst |
 
 ## Layout of the repository
 
@@ -58,9 +58,9 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 ## Commands
 
 - Test command (what CI runs): `make ci`
-- Flow: `make gds` (the final stage takes the timing ECO stage's database, `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and a Liberty model for each mode at SS, TT and FF), `make views-check` to read them back against the final database
+- Flow: `make gds` (the final stage takes the second timing ECO round's database, `ECO=1` the first round's and `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco`, `make eco2` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and a Liberty model for each mode at SS, TT and FF), `make views-check` to read them back against the final database
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
-- Own checks (each fails on a bad input kept in `tests/cases/`): `make check CHECK_STAGE=6_final` (floorplan), `make scan-check` (shift through every chain), `make scan-capture` (load, capture and unload on the final netlist, about 40 minutes), `make vt-check` (SLVT share), `make xcheck` (no unknown control output after reset), `make gate-check` (idle address units have their clocks gated), `make equiv-lineq` (line queue against 58ca900), `make eco-check` (the ECO changed no cell outside its list, and the nets that it re-wired, counted), `make clock-report CHECK_STAGE=6_final` (clock arrival at every register clock pin on the extracted parasitics), `make floorplan-image STAGE=...` (floorplan picture by unit), `make route-markers MARKER_STAGE=... MARKER_REPORT=...` (a router report's markers by region, layer and type)
+- Own checks (each fails on a bad input kept in `tests/cases/`): `make check CHECK_STAGE=6_final` (floorplan), `make scan-check` (shift through every chain), `make scan-capture` (load, capture and unload on the final netlist, about 40 minutes), `make vt-check` (SLVT share), `make xcheck` (no unknown control output after reset), `make gate-check` (idle address units have their clocks gated), `make equiv-lineq` (line queue against 58ca900), `make eco-check` (an ECO round changed no cell outside its list, and the nets that it re-wired, counted; the first round by default, `ECO_CHECK_SOURCE=5_3_eco ECO_CHECK_STAGE=5_4_eco` for the second), `make clock-report CHECK_STAGE=6_final` (clock arrival at every register clock pin on the extracted parasitics), `make floorplan-image STAGE=...` (floorplan picture by unit), `make route-markers MARKER_STAGE=... MARKER_REPORT=...` (a router report's markers by region, layer and type)
 - Model tests and cases: `python3 -m pytest -q model`, `python3 model/gen_cases.py`
 - Bench on RTL: `signoff run signoff/seq.toml --only bench`
 
