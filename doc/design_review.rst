@@ -200,4 +200,4 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
    * - C7
      - The first detailed route pass of run 10 left 29,322 violations and the route took 2 h 23 min.
      - No change was aimed at it in this round.
-     - Open. Run 15's first pass left 31,021 violations and the route took 2 h 23 min on 14 threads (runs/15). Where they lie was not analysed. ``make route-markers`` now sorts a router report by region, layer and type.
+     - Open. Run 15's first pass left 31,021 violations and the route took 2 h 23 min on 14 threads (runs/15). Where they lie was not analysed. ``make route-markers`` now sorts a router report by region, layer and type. A route of the first pass alone on run 15's global route, to sort its markers, was stopped by the kernel's out-of-memory killer at 70% of the pass (12,777 violations by then, 31 GB), when it ran beside a sign-off, and was not repeated. The second ECO round's route took as long as the first round's (82 min each, runs/19), since its first passes visit the whole die.

@@ -232,4 +232,14 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - 0 deck markers in the judged rules, LVS clean
      - 13,420 um2
 
+   * - 22-release-bar-trial
+     - 10fcb01
+     - sign-off with the release bars on run 19's build (not the release, since the build was not from an empty folder), SIGNOFF PASS
+     - +3.9 (sign-off, extracted)
+     - 0 (sign-off)
+     - met / met (sign-off)
+     - n/a
+     - 0 deck markers in the judged rules, LVS clean
+     - 13,420 um2
+
 The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 19's final database.
