@@ -130,8 +130,8 @@ gds: final
 
 # HAND-OFF VIEWS
 # Abstract, netlists and GDS in one session, the scan description from the
-# logical netlist, then a timing model for each mode and corner, each in a
-# session of its own.
+# logical netlist, then a late and an early timing model for each mode and
+# corner, each pair in a session of its own.
 VIEW_SESSIONS := slow:func slow:shift typical:func typical:shift fast:func fast:shift
 views: gds
 	@mkdir -p $(LOG_DIR)
@@ -147,8 +147,9 @@ views: gds
 
 # Readback of the views: the database's pins and port timing, then the LEF
 # and each mode's models read as the tile would. The readback must also fail
-# on a copy of the LEF with clk moved, and the scan description on the bad
-# netlist in tests/cases/scan_description.
+# on a copy of the LEF with clk moved, with the late models read as the early
+# ones and with the cut early model in tests/cases/early_model, and the scan
+# description on the bad netlist in tests/cases/scan_description.
 VIEWS_CHECK_DIR = $(BUILD_DIR)/views_check
 views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)
@@ -164,11 +165,20 @@ views-check:
 	  > $(VIEWS_CHECK_DIR)/moved_pin.log 2>&1; \
 	grep -q '^fault: pin clk:' $(VIEWS_CHECK_DIR)/moved_pin.log && grep -q '^readback: FAIL' $(VIEWS_CHECK_DIR)/moved_pin.log \
 	  || { echo "views-check: the readback did not fail on the moved clk pin"; exit 1; }
+	env VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_CHECK_MODE=func VIEWS_CHECK_EARLY_MODEL=late $(OPENROAD) tests/views/readback.tcl \
+	  > $(VIEWS_CHECK_DIR)/late_as_early.log 2>&1; \
+	grep -q '^fault: early clock-to-output' $(VIEWS_CHECK_DIR)/late_as_early.log && grep -q '^readback: FAIL' $(VIEWS_CHECK_DIR)/late_as_early.log \
+	  || { echo "views-check: the readback did not fail on the late models read as the early ones"; exit 1; }
+	env VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_CHECK_MODE=func VIEWS_CHECK_EARLY_MODEL=tests/cases/early_model/truncated_min.lib \
+	  $(OPENROAD) tests/views/readback.tcl > $(VIEWS_CHECK_DIR)/truncated_early.log 2>&1; \
+	grep -q '^fault: early model .* does not load' $(VIEWS_CHECK_DIR)/truncated_early.log && grep -q '^readback: FAIL' $(VIEWS_CHECK_DIR)/truncated_early.log \
+	  || { echo "views-check: the readback did not fail on the cut early model"; exit 1; }
 	tclsh flow/scan_description.tcl tests/cases/scan_description/netlist.v $(VIEWS_CHECK_DIR)/bad_scan.txt \
 	  > $(VIEWS_CHECK_DIR)/bad_scan.log 2>&1; \
 	grep -q '^scan_description: FAIL, 2 faults' $(VIEWS_CHECK_DIR)/bad_scan.log \
 	  || { echo "views-check: the scan description did not fail on the bad netlist"; exit 1; }
-	@grep -h '^readback:' $(VIEWS_CHECK_DIR)/readback_func.log $(VIEWS_CHECK_DIR)/readback_shift.log $(VIEWS_CHECK_DIR)/moved_pin.log
+	@grep -h '^readback:' $(VIEWS_CHECK_DIR)/readback_func.log $(VIEWS_CHECK_DIR)/readback_shift.log \
+	  $(VIEWS_CHECK_DIR)/moved_pin.log $(VIEWS_CHECK_DIR)/late_as_early.log $(VIEWS_CHECK_DIR)/truncated_early.log
 	@cat $(VIEWS_CHECK_DIR)/readback_func.txt
 
 # CHECKS

@@ -200,4 +200,4 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
    * - C7
      - The first detailed route pass of run 10 left 29,322 violations and the route took 2 h 23 min.
      - No change was aimed at it in this round.
-     - Open. Run 15's first pass left 31,021 violations and the route took 2 h 23 min on 14 threads (runs/15). Where they lie was not analysed. ``make route-markers`` now sorts a router report by region, layer and type. A route of the first pass alone on run 15's global route, to sort its markers, was stopped by the kernel's out-of-memory killer at 70% of the pass (12,777 violations by then, 31 GB), when it ran beside a sign-off, and was not repeated. The second ECO round's route took as long as the first round's (82 min each, runs/19), since its first passes visit the whole die.
+     - Open. Run 15's first pass left 31,021 violations and the route took 2 h 23 min on 14 threads (runs/15). The first pass alone, repeated on run 15's global route, gave the same count, and ``make route-markers`` sorted its report's 27,210 markers (runs/23). They lie in every standard cell region, 1.65 to 2.81 for every 1,000 um2 of cells, with 3.2% at macro edges, over macros and in the channels. 59% are on M2 and a third are M2 end-of-line keep-outs, so the first pass is mostly M2 pin access at this density and no floorplan region causes it. Lower density at the pins or other pin-access settings were not tried. The second ECO round's route took as long as the first round's (82 min each, runs/19), since its first passes visit the whole die.

@@ -752,9 +752,13 @@ Hand-off views
    * - ``seq_top_func.sdc``, ``seq_top_shift.sdc``
      - the block's constraints for each mode, with the driving cells
    * - ``seq_top_func_SS.lib``, ``_TT``, ``_FF``
-     - timing models in ``func``, one for each corner, written without driving cells
+     - late timing models in ``func``, one for each corner, written without driving cells and read with ``read_liberty -max``
+   * - ``seq_top_func_SS_min.lib``, ``_TT_min``, ``_FF_min``
+     - early timing models in ``func``, the late models with the clock-to-output arcs moved to the block's earliest arrival, read with ``read_liberty -min``
    * - ``seq_top_shift_SS.lib``, ``_TT``, ``_FF``
-     - timing models in ``shift``
+     - late timing models in ``shift``
+   * - ``seq_top_shift_SS_min.lib``, ``_TT_min``, ``_FF_min``
+     - early timing models in ``shift``
    * - ``seq_top_scan.txt``
      - scan description
    * - ``README.txt``
@@ -764,9 +768,11 @@ The readback compares the abstract's pins with the database rectangle by rectang
 
 The views have these known limits:
 
-- A model holds one clock-to-output value for each output arc, the latest. The tile's hold check at an output therefore sees data 28.1 to 52.8 ps later than the block's earliest at SS and 14.5 to 29.9 ps later at FF (runs/19, 7 outputs). This is optimistic for hold at the tile. Until the models carry the earliest value, hold on the paths from the block's outputs should be timed with the block's netlist and SPEF.
+- A late model holds one clock-to-output value for each output arc, the latest. Read alone, it lets the tile's hold check at an output see data 28.1 to 52.8 ps later than the block's earliest at SS and 14.5 to 29.9 ps later at FF (runs/19, 7 outputs), which is optimistic for hold. The early models carry the earliest value instead. The tile reads each corner's late model with ``read_liberty -max`` and its early model with ``read_liberty -min``. Both hold the cell ``seq_top`` with the same pins and arcs, so the timer takes setup from the late model and hold from the early one.
+- Each clock-to-output table of an early model is the late table moved by the block's earliest arrival at the port less the late table's value. Both are taken at 5 fF, the output load of the SDC, without derates, and the table is read at that load plus the port's own capacitance, as the timer reads it. On run 19's final database the tables moved by 26.9 to 55.9 ps at SS, 19.2 to 38.5 ps at TT and 14.3 to 31.2 ps at FF, the same in both modes (515 arcs). Read back beside the late models, these early models gave the block's earliest clock-to-output to 0.0 ps at every corner in both modes (7 outputs, runs/24). ``make views-check`` allows 0.5 ps and fails when the late models are read in place of the early ones. Against the block with the sign-off's derates and drivers, the early clock-to-output lies 4.2 to 9.4 ps early at SS, between 0.5 ps early and 3.3 ps late at TT, and 2.4 to 5.1 ps late at FF (runs/24), so the tile's own early derate is needed on it. The set in ``build/seq/views`` was written before the early models, so ``make views`` must be run again to add them.
+- Away from 5 fF an early table follows the slope of the late table. Against the block's earliest arrival at 11.52 fF, the early tables of run 19's final database lie 0.2 to 1.0 ps early at SS and 0.2 to 0.9 ps early at TT and FF. At SS they lie up to 0.4 ps late at 2.88 fF, which is optimistic for hold, and 0.6 to 2.8 ps early at 23.04 fF (func, all 515 arcs, runs/24). Other loads, and the shift models away from 5 fF, were not compared.
 - The models are written as the timer measures them, without derates, uncertainty or driving cells. Against the block with the sign-off's derates and drivers they ask 49 to 51 ps less hold at SS, 30 to 31 ps at TT and 21 to 23 ps at FF, and give a latest clock-to-output 43 to 48 ps earlier at SS. Setup differs by -17 to +4 ps (runs/19). The tile applies its own derates and clock driver to the model, which recovers part of this. How much was not measured.
-- Input setup and hold in the models equal the block's figures under the same conditions to 0.1 ps at every corner, and the latest clock-to-output lies 12.8 to 14.3 ps above the block's at SS, 8.8 to 9.3 ps at TT and 6.2 to 6.6 ps at FF (runs/19). Only 14 ports were compared, all in ``func``. The shift models were read and timed but not compared with the block. They give the same 84 port figures as the func models.
+- Input setup and hold in the models equal the block's figures under the same conditions to 0.1 ps at every corner, and the latest clock-to-output lies 12.8 to 14.3 ps above the block's at SS, 8.8 to 9.3 ps at TT and 6.2 to 6.6 ps at FF (runs/19). This comes from ``write_timing_model``, which measures each output with the SDC's 5 fF load on it and files the value under the port's own capacitance, so the late tables read late by the delay of that load (runs/24). It errs on the safe side for setup at the tile. Only 14 ports were compared. Since runs/24 the shift models are compared with the block in ``shift`` as well, without the sign-off's terms, and give the same figures as the func models.
 - ``scan_en`` has no arc, since both modes hold it constant. ``rst_n`` has a setup arc only. The 11 outputs ``rtr_sts_data[63]`` and ``rtr_sts_data[59:50]`` are tied low and have no arc.
 - The shift models equal the func models but for the ``clk`` pin's fall insertion, which differs by less than 0.01 ps (runs/19). Run 10's draft shift model at SS had an earliest clock rise 48.1 ps later than its func model (runs/12). Why that difference has gone was not looked into.
 - The models list VDD and VSS as plain input pins without ``pg_pin`` groups. How a tile links them was not tried.

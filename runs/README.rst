@@ -242,4 +242,24 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - 0 deck markers in the judged rules, LVS clean
      - 13,420 um2
 
+   * - 23-first-pass-markers
+     - 10fcb01
+     - first detailed route pass alone on run 15's global route, 7 threads, markers sorted by place
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 31,021 after the first pass (27,210 markers in the report)
+     - n/a
+
+   * - 24-early-models
+     - 10fcb01
+     - late and early timing models written from run 19's final database and read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 19's final database.

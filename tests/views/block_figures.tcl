@@ -56,6 +56,17 @@ foreach corner $compared_corners {
   }
 }
 
+# The same in scan shift, for the shift models.
+set_case_analysis 1 [get_ports scan_en]
+foreach corner $compared_corners {
+  dict for {port figures} [port_figures $corner $clock_period_ps] {
+    dict for {kind value} $figures {
+      puts $handle [list shift $corner $port $kind $value]
+    }
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+
 # The same ports with the sign-off derates and driving cells, the clock's
 # included, and still without uncertainty.
 source constraints/common.sdc

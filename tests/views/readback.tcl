@@ -19,6 +19,10 @@ set moved_pin ""
 if {[info exists ::env(VIEWS_CHECK_MOVED_PIN)]} {
   set moved_pin $::env(VIEWS_CHECK_MOVED_PIN)
 }
+set early_model ""
+if {[info exists ::env(VIEWS_CHECK_EARLY_MODEL)]} {
+  set early_model $::env(VIEWS_CHECK_EARLY_MODEL)
+}
 foreach file [list $lef $check_dir/block_pins.txt $check_dir/block_figures.txt] {
   if {![file exists $file]} {
     puts "readback: FAIL, no $file"
@@ -176,15 +180,33 @@ foreach layer [dict keys $obstructed] {
 lappend report "abstract: [dict size $lef_pins] pins against [dict size $block_pins] in the database, size [expr {[$master getWidth] / double($dbu)}] x [expr {[$master getHeight] / double($dbu)}] um"
 
 # LIBERTY
-# One model for each corner, read as the tile's timer reads a macro.
+# The late and the early model of each corner, read as the tile's timer
+# reads a macro for setup and for hold.
+# Bad inputs for the check itself: VIEWS_CHECK_EARLY_MODEL set to "late"
+# reads the late models in place of the early ones, and set to a file reads
+# that file at every corner. The readback must fail on either.
 suppress_message STA 1212
 define_corners {*}$compared_corners
 foreach corner $compared_corners {
   set kit_corner [dict get {slow SS typical TT fast FF} $corner]
   set lib $views_dir/${top}_${mode}_$kit_corner.lib
-  if {![file exists $lib] || [catch {read_liberty -corner $corner $lib} message]} {
+  set early_lib $views_dir/${top}_${mode}_${kit_corner}_min.lib
+  if {$early_model eq "late"} {
+    set early_lib $lib
+  } elseif {$early_model ne ""} {
+    set early_lib $early_model
+  }
+  if {![file exists $lib] || [catch {read_liberty -corner $corner -max $lib} message]} {
     fault "$lib does not load"
   }
+  if {![file exists $early_lib]} {
+    fault "early model $early_lib is missing"
+  } elseif {[catch {read_liberty -corner $corner -min $early_lib} message]} {
+    fault "early model $early_lib does not load: $message"
+  }
+}
+if {$early_model ne ""} {
+  puts "readback: early models replaced by $early_model"
 }
 
 # TILE NETLIST
@@ -228,23 +250,32 @@ if {[llength $faults] == 0} {
   # clock the timer takes the model's insertion delay off the clock at its
   # pin, since it then places the ideal edge at the block's registers.
   set_propagated_clock [all_clocks]
-  # The block's figures are taken in func only.
+  # The func models are compared with the block as the timer measures it
+  # and with the sign-off's terms, the shift models as measured only.
   set block_figures {}
-  if {$mode eq "func"} {
-    set handle [open $check_dir/block_figures.txt r]
-    while {[gets $handle line] >= 0} {
-      lassign $line condition corner port kind value
-      dict set block_figures $condition $corner $port $kind $value
-    }
-    close $handle
+  set handle [open $check_dir/block_figures.txt r]
+  while {[gets $handle line] >= 0} {
+    lassign $line condition corner port kind value
+    dict set block_figures $condition $corner $port $kind $value
   }
-  set conditions {}
+  close $handle
   set header [format "%-8s %-18s %-20s %8s" corner port figure liberty]
-  if {[dict exists $block_figures model]} {
+  if {$mode eq "func"} {
     set conditions {model signoff}
     append header [format " %8s %8s %8s %8s" block diff signoff diff]
+  } else {
+    set conditions {shift}
+    append header [format " %8s %8s" block diff]
   }
   lappend report $header
+
+  # The early models must give the block's earliest clock-to-output, as
+  # measured for the models, to within this many ps. They are fitted to the
+  # block at this load, so 0.5 ps covers the rounding of the two figures, and
+  # a late model read in their place misses by far more.
+  set early_tolerance 0.5
+  set early_condition [lindex $conditions 0]
+  set early_differences {}
   foreach corner $compared_corners {
     dict for {port figures} [port_figures $corner $clock_period_ps] {
       dict for {kind value} $figures {
@@ -259,10 +290,25 @@ if {[llength $faults] == 0} {
             set difference [format %+.1f [expr {$value - $other}]]
           }
           append line [format " %8s %8s" $other $difference]
+          if {$kind eq "clock_to_output_min" && $condition eq $early_condition} {
+            if {$difference eq "none"} {
+              fault "early clock-to-output of $port at $corner: $value ps in the model, $other ps in the block"
+            } elseif {abs($difference) > $early_tolerance} {
+              fault "early clock-to-output of $port at $corner: $value ps in the model against $other ps in the block ($difference ps, more than $early_tolerance)"
+            }
+            lappend early_differences $difference
+          }
         }
         lappend report $line
       }
     }
+  }
+
+  set numbers [lsearch -all -inline -not $early_differences none]
+  if {[llength $numbers] > 0} {
+    lappend report "early models: clock-to-output [tcl::mathfunc::min {*}$numbers] to [tcl::mathfunc::max {*}$numbers] ps from the block's earliest, [llength $numbers] figures, tolerance $early_tolerance ps"
+  } else {
+    fault "no early clock-to-output compared with the block ($early_condition figures)"
   }
 }
 
@@ -270,6 +316,8 @@ if {[llength $faults] == 0} {
 set report_file $check_dir/readback_$mode.txt
 if {$moved_pin ne ""} {
   set report_file $check_dir/moved_pin.txt
+} elseif {$early_model ne ""} {
+  set report_file $check_dir/early_model_[file rootname [file tail $early_model]].txt
 }
 set handle [open $report_file w]
 puts $handle [join $report "\n"]
@@ -282,7 +330,7 @@ if {[llength $faults] > 0} {
   foreach text [lrange $faults 0 9] {
     puts "fault: $text"
   }
-  puts "readback: FAIL, [llength $faults] faults in $lef"
+  puts "readback: FAIL, [llength $faults] faults in the views, the first: [lindex $faults 0]"
   exit 1
 }
-puts "readback: PASS, $lef and the $mode models at [join $compared_corners {, }]"
+puts "readback: PASS, $lef and the $mode late and early models at [join $compared_corners {, }]"
