@@ -311,6 +311,15 @@ signoff: gds
 	$(MAKE) gate-check || status=1; \
 	exit $$status
 
+# RELEASE
+# From a clean checkout with an empty build folder: the build to GDS, then
+# make signoff, the release bars, the views with their readback and the
+# remaining own checks side by side (flow/release.sh). Summary in
+# build/release/summary.txt.
+.PHONY: release
+release:
+	flow/release.sh
+
 # CI
 # The README's test command. Function checks and the quick flow run side by
 # side; tests/ci.sh prints one line for each step and a closing tally.
