@@ -3,7 +3,7 @@ Siguniang-SEQ integration notes
 
 Siguniang-SEQ, the VLIW bundle sequencer of the compute tile, is placed once in every tile. The chip has 64 tiles, so the block is placed 64 times from one set of views. It is a flat ASAP7 hard block with one clock ``clk`` at 850 MHz (1176 ps) and a scan shift mode at 100 MHz. Its neighbours are the tile router on the north edge, the DMA engine on the west edge, which abuts the block, the matrix and vector engines on the east edge, which sit across the tile, and the tile's test controller on the south edge. The block takes its supply from the tile's bumps over it, through its own M8 and M9 straps. Port, packet and status formats are in the interface document (Siguniang-SEQ interface) and are not repeated here.
 
-The block is signed off. Its whole sign-off on the final database, run 21, ends ``SIGNOFF PASS`` with 28 checks passed, and setup in ``func`` at SS, which run 18 left open at -9.9 ps, is met by 3.9 ps. The views were written from the final database of run 19, which repaired run 15's routed database (RTL 10fcb01) in two rounds of the timing ECO after detailed routing and ran the final and GDS stages. Figures of that database, its clock report, its views and their readback are marked runs/19. Sign-off figures, and those of the own checks that ran beside the sign-off on the same database, are marked runs/21. The few that have no counterpart in runs 19 and 21 keep their older run and say that they were not measured again. For these notes only the pin table script was run, on run 19's abstract. Nothing was timed, extracted or simulated for them.
+The block is signed off. Its whole sign-off on the final database, run 21, ends ``SIGNOFF PASS`` with 28 checks passed, and setup in ``func`` at SS, which run 18 left open at -9.9 ps, is met by 3.9 ps. The views were written from the final database of run 19, which repaired run 15's routed database (RTL 10fcb01) in two rounds of the timing ECO after detailed routing and ran the final and GDS stages. Figures of that database, its clock report, its views and their readback are marked runs/19. Sign-off figures, and those of the own checks that ran beside the sign-off on the same database, are marked runs/21. The few that have no counterpart in runs 19 and 21 keep their older run and say that they were not measured again. For these notes the pin table script was run on run 19's abstract. The early timing models were written and read back on run 19's final database in runs/24, whose figures are marked so. Nothing else was timed, extracted or simulated for them.
 
 Outline and placement
 ---------------------

@@ -36,6 +36,23 @@ The block is **signed off** by run 21 (runs/21-fifth-signoff.rst): `SIGNOFF PASS
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage, CI |
 | mutants | the sign-off's bar | passes; 30 of 30 and 19 of 20 control mutants caught; the one survivor (the dma1 address unit's `stepping` stuck at 1) changes no port, since the register that it clocks then reloads its own value, and `make gate-check` fails on that change | signoff mutants, CI, runs/21-fifth-signoff.rst |
 
+## Hand-off views and notes
+
+`make views` writes the views that the tile reads into `build/seq/views`, each named in its `README.txt` with what made it and the commit. None is committed.
+
+| view | contents |
+|---|---|
+| `seq_top.lef` | abstract: size, pins on their edges and layers, M1 to M7 obstructed less the keep-out, supply pins on M8 and M9 |
+| `seq_top_<mode>_<corner>.lib` | late timing model for `func` and `shift` at SS, TT and FF, read with `read_liberty -max` |
+| `seq_top_<mode>_<corner>_min.lib` | early timing model with the earliest clock-to-output, read with `read_liberty -min` |
+| `seq_top.v`, `seq_top_physical.v` | gate-level netlist without and with physical cells |
+| `seq_top_<corner>.spef` | parasitics of the final database |
+| `seq_top_func.sdc`, `seq_top_shift.sdc` | constraints for each mode |
+| `seq_top.gds` | layout |
+| `seq_top_scan.txt` | scan chains with their order, scan enable polarity, clock gates' test enable, flops outside the chains |
+
+`make views-check` reads them back as the tile would. The integration notes for the tile are `doc/integration.rst`: pin map, port budgets, clock insertion and skew, supplies, keep-out, reset, scan, abutment and every known limit of the views. Timing through the macros at SS and FF, power and IR drop rest on typical-only SRAM views and are estimates.
+
 ## Layout of the repository
 
 | folder | contents |
