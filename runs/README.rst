@@ -262,4 +262,14 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - n/a
      - n/a
 
+   * - 25-release-build
+     - 10fcb01
+     - build from an empty folder for release 1.0, through the first ECO round so far
+     - -8.5 before the ECO (extracted)
+     - n/a
+     - n/a
+     - 0
+     - 0 after detailed route and after the first ECO round
+     - n/a
+
 The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 19's final database.
