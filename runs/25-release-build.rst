@@ -46,7 +46,15 @@ Stages so far
      - extracted setup -8.5 ps at SS before repair, +10.4 ps after on the estimate; 122 cells; route 1,945, 577, 554, 2, 0 violations in 66 min, peak 35.9 GB
      - runs 17 and 19: -21.7 ps before repair, 117 cells, route 1,818 to 0 in 82 min
    * - second ECO round
-     - running
+     - 5,121 s
+     - extracted setup -26.2 ps at SS on 85 endpoints before repair, +10.7 ps after on the estimate; 11 cells; route 525, 306, 305, 4, 0 violations in 71 min, peak 36.7 GB
+     - run 19: -9.9 ps before repair, 16 cells, route 639 to 0 in 82 min
+   * - final
+     - 391 s
+     - setup +7.6 ps at SS, +193.1 ps at FF; hold +20.4 / +4.1 ps at SS / FF (the flow's own report on the extracted database)
+     - run 19: +3.9 ps, hold +20.3 / +2.8 ps
+   * - GDS
+     - 23 s
      - n/a
      - n/a
 
@@ -65,3 +73,5 @@ Up to the clock tree the results equal those of run 15's build, and the global r
    5                   0
 
 This route ran alone and took 1 h 41 min to the end of its passes, against 2 h 23 min for run 15's. Wire length is 811,497 um with 1,022,045 vias. Run 23's first pass, on run 15's own global route database, gave 31,021 again, so the route repeats on the same database. The placement stage is what does not repeat exactly, and why was not traced. So the release's final database is not run 19's, and its figures come from its own sign-off.
+
+After the first round the bank write data of quad 0 read -26.2 ps extracted, where the round's repair had estimated +10.4 ps. The estimate for the nets that the round changed missed by 36 ps, against 20 ps in runs 17 and 19. The second round repaired from the extracted database to +10.7 ps on the estimate, and the final stage reads +7.6 ps at SS on the extracted database. The build stands at GDS. The sign-off, the release bars and the own checks have not run on it yet (``make release``, which finds every stage up to date).

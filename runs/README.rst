@@ -264,12 +264,12 @@ Every run below was made on this machine with the committed scripts. Slack is se
 
    * - 25-release-build
      - 10fcb01
-     - build from an empty folder for release 1.0, through the first ECO round so far
-     - -8.5 before the ECO (extracted)
+     - build from an empty folder for release 1.0, to GDS with both ECO rounds; sign-off not yet run
+     - +7.6 (final stage, extracted)
      - n/a
      - n/a
      - 0
-     - 0 after detailed route and after the first ECO round
+     - 0 after detailed route and after each ECO round
      - n/a
 
 The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 19's final database.
