@@ -3,8 +3,8 @@ Release build from an empty folder
 
 Run 25 is the build for release 1.0. It started from a clean clone of commit 1786e67 with an empty build folder, with the same thread counts as the flow's other runs (8, and 14 for detailed routing and the ECO rounds). The commits after 1786e67 change views, checks, documents and run records, but none of the stage inputs, so every stage's input hash is the same at the later commits. The build is made stage by stage with ``make``, and ``make release`` completes it.
 
-Stages so far
--------------
+Stages
+------
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ The floorplan by unit, from the same database, is `runs/floorplan.png`.
 
 ## Status
 
-The block is **signed off** by run 21 (runs/21-fifth-signoff.rst): `SIGNOFF PASS seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, on the final database of run 19 (RTL 10fcb01, flow of 4ce12d3). The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both); the bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The third pass to GDS (runs/15-third-route.rst) has the read pointer in copies, a tree balanced to a skew window with the scan chains walked leaf by leaf, and a corrected wire model at global routing. The timing ECO then repairs its routed database in two rounds, the second from the first round's routed and extracted database (runs/17-eco.rst, runs/19-second-eco-round.rst). Run 19's final database and run 21's sign-off were made on the build folder of run 15, whose stages up to detailed route were up to date by their input hashes; no build from an empty folder has been run with the two ECO rounds, and release 1.0 has not been made, since such a build takes about 7 h 45 min before the sign-off. The release bars (`--release`) pass on run 19's build as a trial, `SIGNOFF PASS seq: 29 passed` (runs/22-release-bar-trial.rst). The one open item of the project's own, the region budgets, is in `signoff/pending`, and the own skew target of 50 ps is missed. The block is flat, so its timing is flat by construction.
+The block is **signed off** by run 21 (runs/21-fifth-signoff.rst): `SIGNOFF PASS seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, on the final database of run 19 (RTL 10fcb01, flow of 4ce12d3). The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both); the bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The third pass to GDS (runs/15-third-route.rst) has the read pointer in copies, a tree balanced to a skew window with the scan chains walked leaf by leaf, and a corrected wire model at global routing. The timing ECO then repairs its routed database in two rounds, the second from the first round's routed and extracted database (runs/17-eco.rst, runs/19-second-eco-round.rst). Run 19's final database and run 21's sign-off were made on the build folder of run 15, whose stages up to detailed route were up to date by their input hashes; release 1.0 has not been made yet. Its build from an empty folder (runs/25) has reached GDS with both ECO rounds, and the final stage reads setup +7.6 ps at SS on the extracted database; the sign-off and the release bars have not run on it yet. The release bars (`--release`) pass on run 19's build as a trial, `SIGNOFF PASS seq: 29 passed` (runs/22-release-bar-trial.rst). The one open item of the project's own, the region budgets, is in `signoff/pending`, and the own skew target of 50 ps is missed. The block is flat, so its timing is flat by construction.
 
 | target | required | measured | run |
 |---|---|---|---|
