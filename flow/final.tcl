@@ -24,3 +24,12 @@ write_verilog $build_dir/6_final.v
 read_extracted $build_dir/6_final.spef
 report_stage_timing 6_final
 report_clock_skew > $report_dir/6_final.skew.rpt
+
+# The slew and capacitance limits at both corners, counted beside the
+# slacks: the stage summary had none, and run 25's final database went to
+# sign-off with 15 pins over the slew limit at FF, listed only in the
+# timing report (runs/26).
+set handle [open $report_dir/6_final.summary.txt a]
+puts $handle [format "%-22s %8d" max_slew_violations [sta::max_slew_violation_count]]
+puts $handle [format "%-22s %8d" max_cap_violations [sta::max_capacitance_violation_count]]
+close $handle

@@ -53,6 +53,7 @@ checks_group() {
   step views-check make views-check
   step eco-check-first make eco-check
   step eco-check-second make eco-check ECO_CHECK_SOURCE=5_3_eco ECO_CHECK_STAGE=5_4_eco
+  step eco-check-slew make eco-check ECO_CHECK_SOURCE=5_4_eco ECO_CHECK_STAGE=5_5_eco
   step clock-report make clock-report CHECK_STAGE=6_final
   step scan-capture make scan-capture CHECK_STAGE=6_final CHECK_DIR=build/checks/release
 }
@@ -67,7 +68,7 @@ wait $signoff_pid $release_pid $checks_pid
 
 # TALLY
 failed=0
-names="signoff release views views-check eco-check-first eco-check-second clock-report scan-capture"
+names="signoff release views views-check eco-check-first eco-check-second eco-check-slew clock-report scan-capture"
 for name in $names; do
   if [ ! -f "$out/$name.result" ]; then
     echo "FAIL  $name (no result)" >> "$out/summary.txt"
