@@ -118,7 +118,12 @@ foreach item $violators {
 }
 puts $record "before: [llength $violators] pins over their limit on [dict size $limits] nets"
 
+# The global router follows the changes from here on, so that the new
+# buffers' nets and the split nets get guides (as in flow/eco.tcl, where
+# the incremental route starts before the repairs).
+global_route -start_incremental
 set index 0
+set new_buffers {}
 dict for {net_name limit} $limits {
   set net [get_nets $net_name]
   set driver [get_pins -of_objects $net -filter "direction==output"]
@@ -141,15 +146,17 @@ dict for {net_name limit} $limits {
   }
   set x [format %.3f [expr {$xs / [llength $moved]}]]
   set y [format %.3f [expr {$ys / [llength $moved]}]]
-  set name slew_eco_$index
-  insert_buffer -net $net -load_pins $moved -buffer_cell $buffer_cell \
-    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  # The names given are prefixes: the resizer appends a number to make
+  # them unique, and returns the new instance.
+  set buffer [insert_buffer -net $net -load_pins $moved -buffer_cell $buffer_cell \
+    -location [list $x $y] -buffer_name slew_eco_$index -net_name slew_eco_${index}_net]
+  set name [get_full_name $buffer]
+  lappend new_buffers $name
   puts $record "net $net_name driver [get_full_name $driver] limit $limit target [format %.1f $target]: [llength $moved] of [llength $loads] loads moved to $name at ($x, $y) um"
   incr index
 }
 
 # Legalization of the new buffers alone, as in the timing rounds.
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -172,8 +179,9 @@ global_connect
 # extraction elsewhere.
 set after [slew_violators $report_dir/$eco_stage.slew_after.rpt]
 puts $record "after: [llength $after] pins over their limit (estimate on the changed nets)"
-for {set i 0} {$i < $index} {incr i} {
-  foreach net_name [list [get_full_name [get_nets -of_objects [get_pins slew_eco_$i/A]]] slew_eco_${i}_net] {
+foreach name $new_buffers {
+  foreach net_name [list [get_full_name [get_nets -of_objects [get_pins $name/A]]] \
+                         [get_full_name [get_nets -of_objects [get_pins $name/Y]]]] {
     set worst 0.0
     foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
