@@ -808,5 +808,6 @@ Other limitations:
 
 - The block is signed off by run 21 (``SIGNOFF PASS seq: 28 passed``). DRC ran on 100 of the die's 500 windows, and the other four fifths were not checked. The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no devices (runs/21).
 - The views and figures in these notes come from run 19's database. A rebuild will change them, and the pin positions can move as well, since the flow fixes only each edge's pin region.
-- Release 1.0 has not been made. Run 19's database was built on the folder of run 15, whose stages up to detailed route were up to date, and the block has not yet been rebuilt from an empty folder with both ECO rounds or signed off with ``--release``. Such a build takes about 7 h 45 min before the sign-off (runs/19).
+- Release 1.0 has not been made. Run 19's database was built on the folder of run 15, whose stages up to detailed route were up to date. The first build from an empty folder (run 25) failed the release bars on slew: 15 loads of one 77-load net on the ``start_valid`` path were over the limit at FF, worst 340.4 ps against 320 ps, from the routed wire (runs/26). The flow now has a third ECO round for such nets, and the second build from an empty folder has not yet reached it (runs/27). Such a build takes about 7 h 45 min before the sign-off (runs/19, runs/25). The views of the release will come from its own final database, and its pins, timing and figures can differ from run 19's.
+- Hold at FF has little margin in the block: +2.8 ps on run 19's database (runs/21) and +4.1 ps in the final stage of run 25 (runs/25). In flat timing of a top with a block's netlist and parasitics, hold inside a block has been seen 4 to 6 ps worse than in the block timed alone with this kit (the sign-off command's notes on closing, ASAP7 section), which this margin does not cover. It was not measured for this block. Tile sign-off should time the block's hold paths at FF flat, from its netlist and SPEF, and not from the models alone. The block's own margin was not raised for this release.
 - Stated in their own sections: the estimates that rest on typical-only SRAM views (Power, Hand-off views), the share of the IR limit between the tile and the block (Power), the settling time of ``scan_en`` (Scan) and the limits of the views (Hand-off views).

@@ -272,4 +272,24 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - 0 after detailed route and after each ECO round
      - n/a
 
+   * - 26-release-attempt
+     - 10fcb01
+     - ``make release`` on run 25's build: release bars SIGNOFF FAIL (electrical, 15 pins over the slew limit at FF); the other steps' logs lost with the machine
+     - +7.6 (sign-off, extracted)
+     - n/a
+     - +20.5 / +4.1 (sign-off)
+     - 0
+     - DRC passed in the release bars
+     - n/a
+
+   * - 27-second-release-build
+     - 10fcb01
+     - second build from an empty folder, through detailed route; first ECO round routing when the session ended
+     - -12.4 (first ECO round, extracted, before repair)
+     - -40.2
+     - +9.4 / -8.5 (same)
+     - 0
+     - 0 after detailed route
+     - n/a
+
 The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 19's final database.

@@ -10,7 +10,7 @@ The floorplan by unit, from the same database, is `runs/floorplan.png`.
 
 ## Status
 
-The block is **signed off** by run 21 (runs/21-fifth-signoff.rst): `SIGNOFF PASS seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, on the final database of run 19 (RTL 10fcb01, flow of 4ce12d3). The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both); the bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The third pass to GDS (runs/15-third-route.rst) has the read pointer in copies, a tree balanced to a skew window with the scan chains walked leaf by leaf, and a corrected wire model at global routing. The timing ECO then repairs its routed database in two rounds, the second from the first round's routed and extracted database (runs/17-eco.rst, runs/19-second-eco-round.rst). Run 19's final database and run 21's sign-off were made on the build folder of run 15, whose stages up to detailed route were up to date by their input hashes; release 1.0 has not been made yet. Its build from an empty folder (runs/25) has reached GDS with both ECO rounds, and the final stage reads setup +7.6 ps at SS on the extracted database; the sign-off and the release bars have not run on it yet. The release bars (`--release`) pass on run 19's build as a trial, `SIGNOFF PASS seq: 29 passed` (runs/22-release-bar-trial.rst). The one open item of the project's own, the region budgets, is in `signoff/pending`, and the own skew target of 50 ps is missed. The block is flat, so its timing is flat by construction.
+The block is **signed off** by run 21 (runs/21-fifth-signoff.rst): `SIGNOFF PASS seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, on the final database of run 19 (RTL 10fcb01, flow of 4ce12d3). The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both); the bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The third pass to GDS (runs/15-third-route.rst) has the read pointer in copies, a tree balanced to a skew window with the scan chains walked leaf by leaf, and a corrected wire model at global routing. The timing ECO then repairs its routed database in two rounds, the second from the first round's routed and extracted database (runs/17-eco.rst, runs/19-second-eco-round.rst). Run 19's final database and run 21's sign-off were made on the build folder of run 15, whose stages up to detailed route were up to date by their input hashes; release 1.0 has not been made yet. Its first build from an empty folder (runs/25) reached GDS with both ECO rounds, but the release bars failed on it, `SIGNOFF FAIL seq: 28 passed; failed: electrical`: 15 loads of one 77-load net were over the slew limit at FF, worst 340.4 ps against 320, from the routed wire's resistance and capacitance, which `repair_design` does not see on its estimate (runs/26-release-attempt.rst). A third ECO round, the slew round (`flow/eco_slew.tcl`), now moves such loads to a new buffer, and the final stage counts slew and capacitance violations in its summary. That build was lost with its machine before `make signoff` ended, and the second build from an empty folder (runs/27-second-release-build.rst) stands at the first ECO round. **Release 1.0 has not been made**, and the block's signed-off state is still run 21's. The release bars (`--release`) pass on run 19's build as a trial, `SIGNOFF PASS seq: 29 passed` (runs/22-release-bar-trial.rst). The one open item of the project's own, the region budgets, is in `signoff/pending`, and the own skew target of 50 ps is missed. The block is flat, so its timing is flat by construction.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -22,7 +22,7 @@ The block is **signed off** by run 21 (runs/21-fifth-signoff.rst): `SIGNOFF PASS
 | hold at SS and FF, both modes | met | met at every corner in both modes; SS +20.3, TT +11.4, FF +2.8 ps | runs/21-fifth-signoff.rst |
 | port-register skew | the sign-off's limit (58.8 ps) | 46.2 ps at SS, 39.5 at TT, 35.9 at FF, 0 of 728 registers over | runs/21-fifth-signoff.rst |
 | clock skew, all register clock pins | 50 ps at SS (own target) | 77.3 ps at SS, 52.8 ps at FF (routed, own report); 62.1 ps after the tree (estimate); missed. A trial of the tree stage reached 37.2 ps after the tree (estimate, not routed) | `make clock-report`, runs/21-fifth-signoff.rst, runs/15-third-route.rst, runs/20-clock-window-trial.rst |
-| slew | Liberty's limits | met at every corner, worst 294.4 ps at FF against 320 | runs/21-fifth-signoff.rst |
+| slew | Liberty's limits | met at every corner, worst 294.4 ps at FF against 320 (run 21); on run 25's build 15 pins over at FF, worst 340.4 ps, failed | runs/21-fifth-signoff.rst, runs/26-release-attempt.rst |
 | IR drop per rail | at most 3% | 1.03% VDD, 1.16% VSS, bump-fed (estimate) | runs/21-fifth-signoff.rst |
 | routing, LVS, DRC | clean | routing clean (0 violations, 0 shorts, 0 opens); LVS clean (no device extraction); DRC clean (0 violations in the judged rules) | runs/21-fifth-signoff.rst |
 | power (TT, bench workload) | reported | 96.8 mW with the macros' added power (68.0 mW in the macros), estimate | runs/21-fifth-signoff.rst |
@@ -75,10 +75,10 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 ## Commands
 
 - Test command (what CI runs): `make ci`
-- Flow: `make gds` (the final stage takes the second timing ECO round's database, `ECO=1` the first round's and `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco`, `make eco2` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and for each mode at SS, TT and FF a late Liberty model for `read_liberty -max` and an early one for `-min`), `make views-check` to read them back against the final database
+- Flow: `make gds` (the final stage takes the slew round's database, `ECO=2` the second timing ECO round's, `ECO=1` the first round's and `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco`, `make eco2`, `make eco3` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and for each mode at SS, TT and FF a late Liberty model for `read_liberty -max` and an early one for `-min`), `make views-check` to read them back against the final database
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
-- Release: `make release` from a clean checkout whose `build/` is empty builds to GDS, then runs `make signoff`, `signoff run signoff/seq.toml --release`, the views and their readback, both ECO checks, the clock report and the scan capture side by side, and writes `build/release/summary.txt` with the verdicts and the views' sizes
-- Own checks (each fails on a bad input kept in `tests/cases/`): `make check CHECK_STAGE=6_final` (floorplan), `make scan-check` (shift through every chain), `make scan-capture` (load, capture and unload on the final netlist, about 40 minutes), `make vt-check` (SLVT share), `make xcheck` (no unknown control output after reset), `make gate-check` (idle address units have their clocks gated), `make equiv-lineq` (line queue against 58ca900), `make eco-check` (an ECO round changed no cell outside its list, and the nets that it re-wired, counted; the first round by default, `ECO_CHECK_SOURCE=5_3_eco ECO_CHECK_STAGE=5_4_eco` for the second), `make clock-report CHECK_STAGE=6_final` (clock arrival at every register clock pin on the extracted parasitics), `make floorplan-image STAGE=...` (floorplan picture by unit), `make route-markers MARKER_STAGE=... MARKER_REPORT=...` (a router report's markers by region, layer and type)
+- Release: `make release` from a clean checkout whose `build/` is empty builds to GDS, then runs `make signoff`, `signoff run signoff/seq.toml --release`, the views and their readback, the ECO checks of the three rounds, the clock report and the scan capture side by side, and writes `build/release/summary.txt` with the verdicts and the views' sizes
+- Own checks (each fails on a bad input kept in `tests/cases/`): `make check CHECK_STAGE=6_final` (floorplan), `make scan-check` (shift through every chain), `make scan-capture` (load, capture and unload on the final netlist, about 40 minutes), `make vt-check` (SLVT share), `make xcheck` (no unknown control output after reset), `make gate-check` (idle address units have their clocks gated), `make equiv-lineq` (line queue against 58ca900), `make eco-check` (an ECO round changed no cell outside its list, and the nets that it re-wired, counted; the first round by default, `ECO_CHECK_SOURCE=5_3_eco ECO_CHECK_STAGE=5_4_eco` for the second, `ECO_CHECK_SOURCE=5_4_eco ECO_CHECK_STAGE=5_5_eco` for the slew round), `make clock-report CHECK_STAGE=6_final` (clock arrival at every register clock pin on the extracted parasitics), `make floorplan-image STAGE=...` (floorplan picture by unit), `make route-markers MARKER_STAGE=... MARKER_REPORT=...` (a router report's markers by region, layer and type)
 - Model tests and cases: `python3 -m pytest -q model`, `python3 model/gen_cases.py`
 - Bench on RTL: `signoff run signoff/seq.toml --only bench`
 
