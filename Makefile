@@ -34,8 +34,8 @@ PLACE_INPUTS := $(COMMON) $(FLOW_SDC) flow/place.tcl flow/$(DESIGN)/regions.tcl 
 CTS_INPUTS := $(COMMON) $(FLOW_SDC) flow/cts.tcl flow/$(DESIGN)/clock.tcl flow/clock.tcl flow/scan_order.tcl
 ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/global_route.tcl flow/$(DESIGN)/repair.tcl
 DETAIL_ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/detail_route.tcl
-ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/parasitics.tcl
-SLEW_ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/parasitics.tcl
+ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco.tcl flow/slew_split.tcl flow/eco_route.tcl flow/eco_route.sh flow/parasitics.tcl
+SLEW_ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco_slew.tcl flow/slew_split.tcl flow/eco_route.tcl flow/eco_route.sh flow/parasitics.tcl
 FINAL_INPUTS := $(COMMON) $(FLOW_SDC) flow/final.tcl flow/parasitics.tcl
 GDS_INPUTS := $(SETUP) flow/gds.sh
 
@@ -110,20 +110,25 @@ eco: route
 eco2: eco
 	$(call run_stage,5_4_eco,5_3_eco,$(ECO_INPUTS) flow/$(DESIGN)/eco2_access.txt,5_4_eco.odb,$(call eco_command,5_3_eco,5_4_eco,flow/$(DESIGN)/eco2_access.txt),$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
 
-# The third round repairs only slew, on the second round's routed and
-# extracted database: loads of a net whose routed wire is over the limit move
-# to a new buffer at their centroid, which repair_design does not do
-# (flow/eco_slew.tcl, runs/26).
+# Each timing round ends with the slew split of flow/slew_split.tcl: loads of
+# a net whose routed wire is over the limit move to a new buffer at their
+# centroid, which repair_design does not do (runs/26). The third round is
+# that split alone, on the second round's routed and extracted database
+# (flow/eco_slew.tcl); it costs a route of its own, about 75 minutes, and is
+# taken only with ECO=3.
 slew_eco_command = sh -c "env ECO_SOURCE=$(1) ECO_STAGE=$(2) $(OPENROAD) flow/eco_extract.tcl \
   && env ECO_SOURCE=$(1) ECO_STAGE=$(2) $(OPENROAD) flow/eco_slew.tcl \
   && env ECO_STAGE=$(2) ECO_ACCESS_SEED=$(3) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) flow/eco_route.sh"
 eco3: eco2
 	$(call run_stage,5_5_eco,5_4_eco,$(SLEW_ECO_INPUTS) flow/$(DESIGN)/eco3_access.txt,5_5_eco.odb,$(call slew_eco_command,5_4_eco,5_5_eco,flow/$(DESIGN)/eco3_access.txt),$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
 
-# ECO counts the rounds that the final stage takes: 3 by default (runs/26),
-# 2 the second timing round's database (runs/19), 1 the first round's (run
-# 17 in runs/17), 0 the detailed route's (run 15).
-ECO ?= 3
+# ECO counts the rounds that the final stage takes: 2 by default, the second
+# timing round's database (runs/19, with the slew split since runs/28), 3 the
+# separate slew round's (runs/26), 1 the first round's (run 17 in runs/17), 0
+# the detailed route's (run 15). Each ECO route visits the whole die in its
+# first passes and takes 65 to 85 minutes, so each round saved shortens a
+# build from an empty folder by about that much.
+ECO ?= 2
 ifeq ($(ECO),3)
 FINAL_SOURCE := 5_5_eco
 final: eco3

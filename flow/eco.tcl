@@ -14,7 +14,8 @@ read_constraints flow
 # with the kit's rules and read once for each corner. The repairs then fix
 # slew, setup and hold; only the cells that they add, resize or move are
 # legalized, and only the nets whose pins changed lose their wires and are
-# routed again.
+# routed again. At the end of each round, slow loads on routed wires are
+# split off to a buffer of their own.
 
 source flow/parasitics.tcl
 
@@ -81,6 +82,25 @@ repair_design {*}$eco_repair_limits
 repair_timing -setup -repair_tns 100 -setup_margin 10
 repair_design {*}$eco_repair_limits
 repair_timing -hold -hold_margin 5
+
+# Slow loads on routed wires, which repair_design leaves as they are, move to
+# a buffer of their own (flow/slew_split.tcl), after the repairs so that the
+# nets that the repairs left untouched are read on their extracted wires. A
+# net without a defined split is recorded and left to the next round and to
+# the final stage's slew count. After a split, setup and hold are repaired
+# again with the same margins, with the new buffers held as they are so that
+# the setup repair cannot take them out again; they are free again for the
+# next round.
+source flow/slew_split.tcl
+set split_record [open $report_dir/$eco_stage.slew.txt w]
+puts $split_record "# Slew split at the end of the timing round $eco_stage on $eco_source (flow/eco.tcl, flow/slew_split.tcl): slew in ps, the worst over the corners."
+set split_buffers [split_slow_loads $split_record $report_dir/$eco_stage.slew 15 BUFx12f_ASAP7_75t_R slew_split warn]
+if {[llength $split_buffers] > 0} {
+  set_dont_touch [get_cells $split_buffers]
+  repair_timing -setup -repair_tns 100 -setup_margin 10
+  repair_timing -hold -hold_margin 5
+  unset_dont_touch [get_cells $split_buffers]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -140,5 +160,7 @@ dict for {name state} $states_before {
   }
 }
 close $handle
+record_split_result $split_record $report_dir/$eco_stage.slew $split_buffers
+close $split_record
 report_stage_timing $eco_stage.repaired
 save_stage ${eco_stage}_placed

@@ -13,6 +13,11 @@ fi
 echo "release build of commit $commit, started $(date -u '+%F %T')" > "$out/summary.txt"
 
 # BUILD
+# ECO counts the ECO rounds that the final stage takes, as in the Makefile;
+# the separate slew round (3) is checked only when the build took it.
+ECO=${ECO:-2}
+export ECO
+echo "ECO rounds: $ECO" >> "$out/summary.txt"
 start=$(date +%s)
 if ! make gds > "$out/gds.log" 2>&1; then
   tail -n 20 "$out/gds.log"
@@ -53,7 +58,9 @@ checks_group() {
   step views-check make views-check
   step eco-check-first make eco-check
   step eco-check-second make eco-check ECO_CHECK_SOURCE=5_3_eco ECO_CHECK_STAGE=5_4_eco
-  step eco-check-slew make eco-check ECO_CHECK_SOURCE=5_4_eco ECO_CHECK_STAGE=5_5_eco
+  if [ "$ECO" = 3 ]; then
+    step eco-check-slew make eco-check ECO_CHECK_SOURCE=5_4_eco ECO_CHECK_STAGE=5_5_eco
+  fi
   step clock-report make clock-report CHECK_STAGE=6_final
   step scan-capture make scan-capture CHECK_STAGE=6_final CHECK_DIR=build/checks/release
 }
@@ -68,7 +75,10 @@ wait $signoff_pid $release_pid $checks_pid
 
 # TALLY
 failed=0
-names="signoff release views views-check eco-check-first eco-check-second eco-check-slew clock-report scan-capture"
+names="signoff release views views-check eco-check-first eco-check-second clock-report scan-capture"
+if [ "$ECO" = 3 ]; then
+  names="$names eco-check-slew"
+fi
 for name in $names; do
   if [ ! -f "$out/$name.result" ]; then
     echo "FAIL  $name (no result)" >> "$out/summary.txt"

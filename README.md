@@ -75,7 +75,7 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 ## Commands
 
 - Test command (what CI runs): `make ci`
-- Flow: `make gds` (the final stage takes the slew round's database, `ECO=2` the second timing ECO round's, `ECO=1` the first round's and `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco`, `make eco2`, `make eco3` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and for each mode at SS, TT and FF a late Liberty model for `read_liberty -max` and an early one for `-min`), `make views-check` to read them back against the final database
+- Flow: `make gds` (the final stage takes the second timing ECO round's database, each timing round ending with the slew split of `flow/slew_split.tcl`; `ECO=3` takes the separate slew round's, `ECO=1` the first round's and `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco`, `make eco2`, `make eco3` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and for each mode at SS, TT and FF a late Liberty model for `read_liberty -max` and an early one for `-min`), `make views-check` to read them back against the final database
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
 - Release: `make release` from a clean checkout whose `build/` is empty builds to GDS, then runs `make signoff`, `signoff run signoff/seq.toml --release`, the views and their readback, the ECO checks of the three rounds, the clock report and the scan capture side by side, and writes `build/release/summary.txt` with the verdicts and the views' sizes
 - Own checks (each fails on a bad input kept in `tests/cases/`): `make check CHECK_STAGE=6_final` (floorplan), `make scan-check` (shift through every chain), `make scan-capture` (load, capture and unload on the final netlist, about 40 minutes), `make vt-check` (SLVT share), `make xcheck` (no unknown control output after reset), `make gate-check` (idle address units have their clocks gated), `make equiv-lineq` (line queue against 58ca900), `make eco-check` (an ECO round changed no cell outside its list, and the nets that it re-wired, counted; the first round by default, `ECO_CHECK_SOURCE=5_3_eco ECO_CHECK_STAGE=5_4_eco` for the second, `ECO_CHECK_SOURCE=5_4_eco ECO_CHECK_STAGE=5_5_eco` for the slew round), `make clock-report CHECK_STAGE=6_final` (clock arrival at every register clock pin on the extracted parasitics), `make floorplan-image STAGE=...` (floorplan picture by unit), `make route-markers MARKER_STAGE=... MARKER_REPORT=...` (a router report's markers by region, layer and type)
