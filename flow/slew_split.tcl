@@ -53,8 +53,12 @@ proc slew_violators {file} {
   return $found
 }
 
-proc slew_split_location_um {inst} {
-  set box [[[ord::get_db_block] findInst $inst] getBBox]
+# The centre of a load pin's cell in um. The cell is taken from the timer's
+# object, not looked up by name: the timer's names and the database's differ
+# in how they escape brackets, and a trial on the clock tree database found
+# no database instance for such a name.
+proc slew_split_location_um {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
@@ -94,7 +98,7 @@ proc split_slow_loads {record report_base margin_pct buffer_cell prefix undefine
       set slew [get_property $pin slew_max]
       if {$slew > $target} {
         lappend moved $pin
-        lassign [slew_split_location_um [get_full_name [get_cells -of_objects $pin]]] x y
+        lassign [slew_split_location_um $pin] x y
         set xs [expr {$xs + $x}]
         set ys [expr {$ys + $y}]
       }
