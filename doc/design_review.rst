@@ -203,5 +203,5 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
      - Open. Run 15's first pass left 31,021 violations and the route took 2 h 23 min on 14 threads (runs/15). The first pass alone, repeated on run 15's global route, gave the same count, and ``make route-markers`` sorted its report's 27,210 markers (runs/23). They lie in every standard cell region, 1.65 to 2.81 for every 1,000 um2 of cells, with 3.2% at macro edges, over macros and in the channels. 59% are on M2 and a third are M2 end-of-line keep-outs, so the first pass is mostly M2 pin access at this density and no floorplan region causes it. Lower density at the pins or other pin-access settings were not tried. The second ECO round's route took as long as the first round's (82 min each, runs/19), since its first passes visit the whole die.
    * - C8
      - The release bars on run 25's build failed on slew at FF: 15 loads of one 77-load net behind ``wire29948`` on the ``start_valid`` path at up to 340.4 ps against 320 ps, while the driver's own slew was 13.8 ps. The time is in the routed wire. ``repair_design`` in the second ECO round reported the net and inserted nothing, since on its Steiner estimate the net is not slow, and the final stage's summary had no slew count, so the flow's records read clean (runs/26).
-     - A third ECO round, the slew round, moves the loads above the limit less 15% to a new buffer at their centroid, from the extracted routed database, and routes the changed nets again. The final stage's summary counts slew and capacitance violations.
-     - Open. The round's commands were tried in a session of their own on a global route database (runs/26). The whole round has not run on a routed database yet, and no sign-off has run since (runs/27).
+     - Each timing ECO round ends with a slew split. The loads above the limit less 15%, read on the extracted wires of the round's source, move to a new buffer at their centroid, and setup and hold are repaired again with the new buffers held. The changed nets are routed again with the round's other changes. The separate slew round that was first written for this (``ECO=3``) is kept but no longer taken by default, since it costs a route of its own. The final stage's summary counts slew and capacitance violations.
+     - Closed. In run 28 the first round's split found nothing, and the second round's split moved 39 of the 77 loads of ``net29940`` to one buffer, with no setup or hold violation after it (runs/28). The release bars on that build pass, with no pin over its slew limit at any corner, worst 257.8 ps at FF (runs/29).

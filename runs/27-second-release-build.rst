@@ -49,3 +49,5 @@ Stages so far
 The stage summaries up to the global route equal run 25's, but the detailed route took another course again, so the placement's difference of a few bytes seen in runs/25 is back in this build too. The ECO rounds and the final stage have their own figures, and the sign-off of this build has not run.
 
 The session that started run 27 ended while the first ECO round was routing. Its stages are kept in the build folder and rerun only where their inputs' content changed. The second timing round, the slew round, the final stage, GDS and ``make release`` are still to run.
+
+The machine was replaced again before the next session, and run 27's build folder was lost with it. Run 28 built the block from an empty folder once more (runs/28-third-release-build.rst).

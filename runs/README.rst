@@ -292,4 +292,24 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - 0 after detailed route
      - n/a
 
-The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 19's final database.
+   * - 28-third-release-build
+     - 10fcb01
+     - third build from an empty folder, to GDS in 2 h 41 min; each timing ECO round ends with the slew split, which moved 39 of the 77 loads of ``net29940`` in the second round
+     - +7.9 (final stage, extracted)
+     - 0
+     - +20.4 / +4.1 (final stage)
+     - 0
+     - 0 after detailed route and after each ECO round
+     - n/a
+
+   * - 29-release-1.0
+     - 10fcb01
+     - ``make release`` on run 28's build, release 1.0 at commit bfa2c5e: release bars SIGNOFF PASS (29 passed); ``make signoff`` passes but for the floorplan check's utilization item
+     - +7.9 (sign-off, extracted)
+     - 0
+     - +20.5 / +4.1 (sign-off)
+     - 0
+     - DRC, LVS and routing clean in the release bars
+     - 13,420
+
+The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 28's final database, which is release 1.0's.

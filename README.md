@@ -6,11 +6,11 @@ It is one flat ASAP7 block with one clock `clk` at 850 MHz (1176 ps), 16 `fakera
 
 ![routed layout](runs/layout.png)
 
-The floorplan by unit, from the same database, is `runs/floorplan.png`.
+The layout above and the floorplan by unit (`runs/floorplan.png`) are of release 1.0's final database (run 28).
 
 ## Status
 
-The block is **signed off** by run 21 (runs/21-fifth-signoff.rst): `SIGNOFF PASS seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, on the final database of run 19 (RTL 10fcb01, flow of 4ce12d3). The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both); the bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`), and `make signoff` rebuilds the block and runs the whole sign-off with the project's own checks. The third pass to GDS (runs/15-third-route.rst) has the read pointer in copies, a tree balanced to a skew window with the scan chains walked leaf by leaf, and a corrected wire model at global routing. The timing ECO then repairs its routed database in two rounds, the second from the first round's routed and extracted database (runs/17-eco.rst, runs/19-second-eco-round.rst). Run 19's final database and run 21's sign-off were made on the build folder of run 15, whose stages up to detailed route were up to date by their input hashes; release 1.0 has not been made yet. Its first build from an empty folder (runs/25) reached GDS with both ECO rounds, but the release bars failed on it, `SIGNOFF FAIL seq: 28 passed; failed: electrical`: 15 loads of one 77-load net were over the slew limit at FF, worst 340.4 ps against 320, from the routed wire's resistance and capacitance, which `repair_design` does not see on its estimate (runs/26-release-attempt.rst). A third ECO round, the slew round (`flow/eco_slew.tcl`), now moves such loads to a new buffer, and the final stage counts slew and capacitance violations in its summary. That build was lost with its machine before `make signoff` ended, and the second build from an empty folder (runs/27-second-release-build.rst) stands at the first ECO round. **Release 1.0 has not been made**, and the block's signed-off state is still run 21's. The release bars (`--release`) pass on run 19's build as a trial, `SIGNOFF PASS seq: 29 passed` (runs/22-release-bar-trial.rst). The one open item of the project's own, the region budgets, is in `signoff/pending`, and the own skew target of 50 ps is missed. The block is flat, so its timing is flat by construction.
+**Release 1.0** is the build of commit bfa2c5e (runs/28-third-release-build.rst), made from an empty folder and released in run 29 (runs/29-release-1.0.rst). The release bars on its final database give `SIGNOFF PASS seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the whole sign-off inside `make signoff` passes as well. The block is signed off on that database. Of the project's own checks, the scan shift and capture, the SLVT share, the unknown-state check, the clock gate check, both ECO checks, the clock report and the views' readback pass. The floorplan check fails one item, utilization on the final database (61.3% against the starting figure of 52 +- 5%), which is listed as a miss. The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both). The bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`) with the read pointer in copies, a tree balanced to a skew window with the scan chains walked leaf by leaf, and a corrected wire model at global routing (runs/15-third-route.rst). Two timing ECO rounds then repair the routed database, the second from the first round's routed and extracted database (runs/17-eco.rst, runs/19-second-eco-round.rst). Each round ends by moving the loads of a net whose routed wire is over the slew limit to a buffer of their own. The first build from an empty folder failed the release bars on such a net (runs/26-release-attempt.rst), and in run 28 that split fixed it. The block's earlier signed-off state, run 21 on run 19's build, is kept in the records. The region budgets stay in `signoff/pending`, and the own skew target of 50 ps is missed (77.8 ps at SS). The block is flat, so its timing is flat by construction.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -18,23 +18,36 @@ The block is **signed off** by run 21 (runs/21-fifth-signoff.rst): `SIGNOFF PASS
 | fetch latency, every bank | at most 5 cycles | 4 | signoff bench, `+test=banks` |
 | fetch latency spread | 0 | 0 | signoff bench, `+test=banks` |
 | semaphore increment to dependent issue | at most 5 cycles | 5 (second waiter), 4 (first) | signoff bench, `+test=sem` |
-| setup at SS with 5% OCV, func | met | +3.9 ps, 0 endpoints below zero (after two ECO rounds); TT +123.6, FF +181.0 | runs/21-fifth-signoff.rst, RTL 10fcb01 |
-| hold at SS and FF, both modes | met | met at every corner in both modes; SS +20.3, TT +11.4, FF +2.8 ps | runs/21-fifth-signoff.rst |
-| port-register skew | the sign-off's limit (58.8 ps) | 46.2 ps at SS, 39.5 at TT, 35.9 at FF, 0 of 728 registers over | runs/21-fifth-signoff.rst |
-| clock skew, all register clock pins | 50 ps at SS (own target) | 77.3 ps at SS, 52.8 ps at FF (routed, own report); 62.1 ps after the tree (estimate); missed. A trial of the tree stage reached 37.2 ps after the tree (estimate, not routed) | `make clock-report`, runs/21-fifth-signoff.rst, runs/15-third-route.rst, runs/20-clock-window-trial.rst |
-| slew | Liberty's limits | met at every corner, worst 294.4 ps at FF against 320 (run 21); on run 25's build 15 pins over at FF, worst 340.4 ps, failed | runs/21-fifth-signoff.rst, runs/26-release-attempt.rst |
-| IR drop per rail | at most 3% | 1.03% VDD, 1.16% VSS, bump-fed (estimate) | runs/21-fifth-signoff.rst |
-| routing, LVS, DRC | clean | routing clean (0 violations, 0 shorts, 0 opens); LVS clean (no device extraction); DRC clean (0 violations in the judged rules) | runs/21-fifth-signoff.rst |
-| power (TT, bench workload) | reported | 96.8 mW with the macros' added power (68.0 mW in the macros), estimate | runs/21-fifth-signoff.rst |
-| SLVT share | at most 32% of cells | 11.0% of routed cells (9,837 of 89,242) | `make vt-check`, runs/21-fifth-signoff.rst |
-| signal routing M1 to M7 | M1 to M7 | M2 to M7 | floorplan check on run 19's final database, runs/21-fifth-signoff.rst |
-| utilization | 52% of the free area at the start | 51.5% of 22,211 um2 before repair (CI placement), met; 61.3% at the final database of run 19 | floorplan check, runs/21-fifth-signoff.rst |
+| setup at SS with 5% OCV, func | met | +7.9 ps, 0 endpoints below zero (after two ECO rounds); TT +129.6, FF +188.4 | runs/29-release-1.0.rst, RTL 10fcb01 |
+| hold at SS and FF, both modes | met | met at every corner in both modes; SS +20.5, TT +11.4, FF +4.1 ps | runs/29-release-1.0.rst |
+| port-register skew | the sign-off's limit (58.8 ps) | 46.0 ps at SS, 39.3 at TT, 35.8 at FF, 0 of 728 registers over | runs/29-release-1.0.rst |
+| clock skew, all register clock pins | 50 ps at SS (own target) | 77.8 ps at SS, 53.0 ps at FF (routed, own report); 62.1 ps after the tree (estimate); missed. A trial of the tree stage reached 37.2 ps after the tree (estimate, not routed) | `make clock-report`, runs/29-release-1.0.rst, runs/15-third-route.rst, runs/20-clock-window-trial.rst |
+| slew | Liberty's limits | met at every corner, worst 270.5 ps at SS, 244.8 at TT and 257.8 at FF against 320; run 25's build had 15 pins over at FF, worst 340.4 ps | runs/29-release-1.0.rst, runs/26-release-attempt.rst |
+| IR drop per rail | at most 3% | 1.03% VDD, 1.16% VSS, bump-fed (estimate) | runs/29-release-1.0.rst |
+| routing, LVS, DRC | clean | routing clean (0 violations, 0 shorts, 0 opens); LVS clean (no device extraction); DRC clean (0 violations in the judged rules, 100 of 500 windows) | runs/29-release-1.0.rst |
+| power (TT, bench workload) | reported | 96.8 mW with the macros' added power (68.0 mW in the macros), estimate | runs/29-release-1.0.rst |
+| SLVT share | at most 32% of cells | 11.0% of routed cells (9,843 of 89,250) | `make vt-check`, runs/29-release-1.0.rst |
+| signal routing M1 to M7 | M1 to M7 | M2 to M7 | floorplan check on run 28's final database, runs/29-release-1.0.rst |
+| utilization | 52% of the free area at the start | 51.5% of 22,211 um2 before repair (CI placement), met; 61.3% at the final database of run 28, which the floorplan check fails | floorplan check, runs/29-release-1.0.rst |
 | die | at most 47,700 um2, about 1.3:1 | 248.3 x 192.0 um (47,675 um2), 1.30:1 | specification, Floorplan |
-| scan | 8 chains balanced within one flop | 8 chains of 1,875 or 1,876 flops, 15,006 of 15,008 flops on the chains; shift, and load, capture and unload with 4 patterns, pass on run 19's final netlist | `make scan-check`, `make scan-capture`, runs/21-fifth-signoff.rst |
+| scan | 8 chains balanced within one flop | 8 chains of 1,875 or 1,876 flops, 15,006 of 15,008 flops on the chains; shift, and load, capture and unload with 4 patterns, pass on run 28's final netlist | `make scan-check`, `make scan-capture`, runs/29-release-1.0.rst |
 | no unknown control output after reset | none | none in 400 cycles | `make xcheck` |
 | idle address units gated | clock gate closed without a step or load | closed in every such cycle of the 12 bench runs | `make gate-check` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage, CI |
-| mutants | the sign-off's bar | passes; 30 of 30 and 19 of 20 control mutants caught; the one survivor (the dma1 address unit's `stepping` stuck at 1) changes no port, since the register that it clocks then reloads its own value, and `make gate-check` fails on that change | signoff mutants, CI, runs/21-fifth-signoff.rst |
+| mutants | the sign-off's bar | passes; 30 of 30 and 19 of 20 control mutants caught; the one survivor (the dma1 address unit's `stepping` stuck at 1) changes no port, since the register that it clocks then reloads its own value, and `make gate-check` fails on that change | signoff mutants, CI, runs/29-release-1.0.rst |
+
+## Release 1.0
+
+Release 1.0 is commit bfa2c5e, tagged `release-1.0`. Its build is run 28 and its release run is run 29.
+
+| item | result |
+|---|---|
+| release bars, `signoff run signoff/seq.toml --release` | `SIGNOFF PASS seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
+| `make signoff` | sign-off PASS; own checks pass except the floorplan check's utilization item (61.3% on the final database, a listed miss) |
+| views and readback | written from run 28's final database, read back in both modes at SS, TT and FF, PASS |
+| ECO checks, clock report, scan capture | PASS |
+
+The figures in Status come from this release unless their row names another run. Open items stay as listed there and in `runs/29-release-1.0.rst`: the own 50 ps skew target, the utilization item, the region budgets in `signoff/pending`, hold at FF (+4.1 ps) against a top's flat timing, DRC on one fifth of the die, and estimates through the typical-only SRAM views.
 
 ## Hand-off views and notes
 
@@ -77,7 +90,7 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 - Test command (what CI runs): `make ci`
 - Flow: `make gds` (the final stage takes the second timing ECO round's database, each timing round ending with the slew split of `flow/slew_split.tcl`; `ECO=3` takes the separate slew round's, `ECO=1` the first round's and `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco`, `make eco2`, `make eco3` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and for each mode at SS, TT and FF a late Liberty model for `read_liberty -max` and an early one for `-min`), `make views-check` to read them back against the final database
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
-- Release: `make release` from a clean checkout whose `build/` is empty builds to GDS, then runs `make signoff`, `signoff run signoff/seq.toml --release`, the views and their readback, the ECO checks of the three rounds, the clock report and the scan capture side by side, and writes `build/release/summary.txt` with the verdicts and the views' sizes
+- Release: `make release` from a clean checkout whose `build/` is empty builds to GDS, then runs `make signoff`, `signoff run signoff/seq.toml --release`, the views and their readback, the ECO checks of each round, the clock report and the scan capture side by side, and writes `build/release/summary.txt` with the verdicts and the views' sizes. The lock check needs the lock reference beside the checkout and is not applicable without it. The build takes about 2 h 40 min and the release steps about 40 min on a machine with 15 cores (runs/28, runs/29)
 - Own checks (each fails on a bad input kept in `tests/cases/`): `make check CHECK_STAGE=6_final` (floorplan), `make scan-check` (shift through every chain), `make scan-capture` (load, capture and unload on the final netlist, about 40 minutes), `make vt-check` (SLVT share), `make xcheck` (no unknown control output after reset), `make gate-check` (idle address units have their clocks gated), `make equiv-lineq` (line queue against 58ca900), `make eco-check` (an ECO round changed no cell outside its list, and the nets that it re-wired, counted; the first round by default, `ECO_CHECK_SOURCE=5_3_eco ECO_CHECK_STAGE=5_4_eco` for the second, `ECO_CHECK_SOURCE=5_4_eco ECO_CHECK_STAGE=5_5_eco` for the slew round), `make clock-report CHECK_STAGE=6_final` (clock arrival at every register clock pin on the extracted parasitics), `make floorplan-image STAGE=...` (floorplan picture by unit), `make route-markers MARKER_STAGE=... MARKER_REPORT=...` (a router report's markers by region, layer and type)
 - Model tests and cases: `python3 -m pytest -q model`, `python3 model/gen_cases.py`
 - Bench on RTL: `signoff run signoff/seq.toml --only bench`
