@@ -111,6 +111,11 @@ Views
    * - ``README.txt``
      - 2,444
 
+Record
+------
+
+The main figures in ``runs/signoff.csv`` were renewed from this database with ``signoff run signoff/seq.toml -j 12 --record --out build/signoff/record``, which gave ``SIGNOFF PASS seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` (the record check does not judge the run that writes it). Setup slack moved from 3.922 to 7.865 ps, hold slack from 2.764 to 4.115 ps, cell area from 13,419.7 to 13,420.5 um2, power from 96.8285 to 96.8307 mW and wire length from 811,799 to 811,786 um. The release bars had passed the record check against the old file, 19 of 19 items.
+
 Still open
 ----------
 
