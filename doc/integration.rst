@@ -3,7 +3,7 @@ Siguniang-SEQ integration notes
 
 Siguniang-SEQ, the VLIW bundle sequencer of the compute tile, is placed once in every tile. The chip has 64 tiles, so the block is placed 64 times from one set of views. It is a flat ASAP7 hard block with one clock ``clk`` at 850 MHz (1176 ps) and a scan shift mode at 100 MHz. Its neighbours are the tile router on the north edge, the DMA engine on the west edge, which abuts the block, the matrix and vector engines on the east edge, which sit across the tile, and the tile's test controller on the south edge. The block takes its supply from the tile's bumps over it, through its own M8 and M9 straps. Port, packet and status formats are in the interface document (Siguniang-SEQ interface) and are not repeated here.
 
-The block is signed off. Its whole sign-off on the final database, run 21, ends ``SIGNOFF PASS`` with 28 checks passed, and setup in ``func`` at SS, which run 18 left open at -9.9 ps, is met by 3.9 ps. The views were written from the final database of run 19, which repaired run 15's routed database (RTL 10fcb01) in two rounds of the timing ECO after detailed routing and ran the final and GDS stages. Figures of that database, its clock report, its views and their readback are marked runs/19. Sign-off figures, and those of the own checks that ran beside the sign-off on the same database, are marked runs/21. The few that have no counterpart in runs 19 and 21 keep their older run and say that they were not measured again. For these notes the pin table script was run on run 19's abstract. The early timing models were written and read back on run 19's final database in runs/24, whose figures are marked so. Nothing else was timed, extracted or simulated for them.
+Release 1.0 of the block was made from the build of commit bfa2c5e, run 28, which built the block from an empty folder (RTL 10fcb01) and repaired its routed database in two rounds of the timing ECO after detailed routing. The second round ends with a slew split, which moved 39 of the 77 loads of ``net29940`` (driven by ``wire29948`` on the ``start_valid`` path) to a new buffer, ``slew_split_030060``. In the first build from an empty folder the routed wire of that net had put 15 of its loads over the 320 ps slew limit at FF (runs/26). The release, run 29, signed off run 28's final database with the release bars, which give ``SIGNOFF PASS seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. It wrote the views from that database and read them back, and it ran the clock report, the ECO checks, the scan capture and the project's own checks on the same database. Figures of the build's stages are marked runs/28. Figures of the sign-off, the views, their readback, the clock report and the own checks are marked runs/29. The few that were not measured again keep their older run and say so. For these notes the pin table script was run on the release's abstract. Nothing else was timed, extracted or simulated for them.
 
 Outline and placement
 ---------------------
@@ -42,14 +42,14 @@ West edge abutment
 The DMA engine abuts the west edge. Abutment needs the following from the engine and the tile:
 
 - The engine's 208 DMA pins must meet the block's pins on M4 at the same y positions (see Pin map). The block's pins are 0.024 um wide, two M4 tracks (0.096 um) apart, and reach 0.084 um into the block from its edge. The two slots' pins are interleaved. Where the engine's pins cannot match these positions, the tile must leave a routing channel between the two blocks.
-- The pin positions are chosen by the pin placer at floorplan, inside the west edge's region (y = 2.16 to 141.01 um, below the descriptor macros). They can move when the netlist changes, so the engine must take them from the abstract of the views that it is given, now run 19's. The flow has no fixed pin map for this edge.
+- The pin positions are chosen by the pin placer at floorplan, inside the west edge's region (y = 2.16 to 141.01 um, below the descriptor macros). They can move when the netlist changes, so the engine must take them from the abstract of the views that it is given, now that of release 1.0. The flow has no fixed pin map for this edge.
 - The engine's registers at the DMA pins should be clocked at the mean arrival at the block's registers, because the west budget of 470 ps, the smallest of the three functional edges, counts from that edge (see Port timing).
-- DRC across the abutment is the tile's check. The block's DRC ran on one fifth of its own die and never with a neighbour (runs/21).
+- DRC across the abutment is the tile's check. The block's DRC ran on one fifth of its own die and never with a neighbour (runs/29).
 
 Pin map
 -------
 
-The tables below were generated from run 19's abstract (``build/seq/views/seq_top.lef``) by ``tclsh tests/views/pin_table.tcl LEF``. They are the same, line for line, as the tables generated from the abstracts of runs 17 and 10, so no pin moved between those runs. Positions are the centres of the pin shapes in um from the die's lower left corner, in y on the west and east edges and in x on the north and south edges. Groups on one edge can interleave, so a group's span can overlap its neighbours'. The exact shape of every pin is in the abstract. Run 19's abstract has 696 signal pins: 197 on the north edge and 19 on the south edge on M5, 208 on the west edge and 272 on the east edge on M4.
+The tables below were generated from the abstract of release 1.0 (``build/seq/views/seq_top.lef``, written from run 28's final database in run 29) by ``tclsh tests/views/pin_table.tcl LEF``. They are the same, line for line, as the tables generated from the abstracts of runs 19, 17 and 10, so no pin moved between those runs. Positions are the centres of the pin shapes in um from the die's lower left corner, in y on the west and east edges and in x on the north and south edges. Groups on one edge can interleave, so a group's span can overlap its neighbours'. The exact shape of every pin is in the abstract. The abstract has 696 signal pins: 197 on the north edge and 19 on the south edge on M5, 208 on the west edge and 272 on the east edge on M4.
 
 .. list-table:: Signal pins by group
    :header-rows: 1
@@ -383,7 +383,7 @@ The tables below were generated from run 19's abstract (``build/seq/views/seq_to
 Port timing
 -----------
 
-Every functional input and output is registered next to its pin, and no path runs from an input pin to an output pin without a register. The budgets below are the tile's share of the period at each edge, outside the block. Both modes count them from the clock edge as it arrives at the block's registers on average, not from the ``clk`` pin. The constraints call ``at_mean_arrival clk`` from the sign-off command's SDC library, which sets every input and output delay against a register clock pin whose arrival is the mean. The written SDC views name that pin (``quad_ret_data[137]$_DFFE_PP_/CLK`` in run 19's func view and ``u_lineq.entry[2569]$_DFFE_PP_/CLK`` in its shift view), so they can be read only with the block's netlist. Both pins differ from those in run 17's views, so an SDC view must be used with the netlist of the same run. The mean arrival for each corner is in Clock.
+Every functional input and output is registered next to its pin, and no path runs from an input pin to an output pin without a register. The budgets below are the tile's share of the period at each edge, outside the block. Both modes count them from the clock edge as it arrives at the block's registers on average, not from the ``clk`` pin. The constraints call ``at_mean_arrival clk`` from the sign-off command's SDC library, which sets every input and output delay against a register clock pin whose arrival is the mean. The written SDC views name that pin (``dma1_uop_data[71]$_SDFFE_PP0P_/CLK`` in the release's func view and ``u_lineq.entry[2559]$_DFFE_PP_/CLK`` in its shift view, runs/29), so they can be read only with the block's netlist. Both pins differ from those in run 19's views, so an SDC view must be used with the netlist of the same run. The mean arrival for each corner is in Clock.
 
 .. list-table:: Functional mode (1176 ps)
    :header-rows: 1
@@ -454,7 +454,7 @@ The sign-off applies the same terms in both modes: 35 ps of setup and 10 ps of h
 Clock
 -----
 
-``clk`` enters at one M5 pin in the middle of the south edge. The tree inside the block is built after placement from LVT buffers and reaches 15,028 register clock pins, those of the 15,008 flops and the 20 SRAMs (runs/21). Its 64 clock gates sit ahead of the gated flops, and SRAM clocks are not gated. The same tree serves both modes, and the sign-off reports the same arrivals in ``shift`` as in ``func`` (runs/21).
+``clk`` enters at one M5 pin in the middle of the south edge. The tree inside the block is built after placement from LVT buffers and reaches 15,028 register clock pins, those of the 15,008 flops and the 20 SRAMs (runs/29). Its 64 clock gates sit ahead of the gated flops, and SRAM clocks are not gated. The same tree serves both modes, and the sign-off reports the same arrivals in ``shift`` as in ``func`` (runs/29).
 
 .. list-table:: Clock of the routed block, func
    :header-rows: 1
@@ -466,31 +466,31 @@ Clock
      - ``clk`` insertion in the model, earliest rise / fall (ps)
      - ``clk`` insertion in the model, latest rise / fall (ps)
    * - SS
-     - 330.5 (runs/21)
-     - 376.7 (runs/21)
-     - 46.2, none of 728 registers over (runs/21)
-     - 271.6 / 293.4 (runs/19)
-     - 353.6 / 384.5 (runs/19)
+     - 330.5 (runs/29)
+     - 376.6 (runs/29)
+     - 46.0, none of 728 registers over (runs/29)
+     - 272.0 / 292.1 (runs/29)
+     - 354.7 / 385.6 (runs/29)
    * - TT
-     - 246.8 (runs/21)
-     - 286.3 (runs/21)
-     - 39.5, none over (runs/21)
-     - 207.6 / 221.6 (runs/19)
-     - 277.7 / 298.0 (runs/19)
+     - 246.8 (runs/29)
+     - 286.2 (runs/29)
+     - 39.3, none over (runs/29)
+     - 208.1 / 222.1 (runs/29)
+     - 278.5 / 298.9 (runs/29)
    * - FF
-     - 200.5 (runs/21)
-     - 236.4 (runs/21)
-     - 35.9, none over (runs/21)
-     - 170.6 / 177.9 (runs/19)
-     - 234.4 / 249.3 (runs/19)
+     - 200.5 (runs/29)
+     - 236.3 (runs/29)
+     - 35.8, none over (runs/29)
+     - 171.2 / 178.4 (runs/29)
+     - 235.0 / 250.0 (runs/29)
 
-The mean arrival and the port-register skew come from the sign-off report of run 21 on run 19's database. The port-register skew is the distance of the latest of the 728 registers that the sign-off counts as port registers from the mean, and its limit is 5% of the period (500 ps in shift). The latest one at every corner is a bank return data register (``quad_ret_data[960]``). The model's insertion delays are the ``clk`` pin's clock tree arcs in run 19's func models. The shift models give the same values to within 0.01 ps. The worst clock slew at a register clock pin was 40.2 ps at TT, within the 60 ps limit (runs/21).
+The mean arrival and the port-register skew come from the release bars' report of run 29 on run 28's final database. The mean arrivals are those of run 21 on run 19's database to 0.1 ps. The port-register skew is the distance of the latest of the 728 registers that the sign-off counts as port registers from the mean, and its limit is 5% of the period (500 ps in shift). The latest one at every corner is a bank return data register (``quad_ret_data[960]``). The model's insertion delays are the ``clk`` pin's clock tree arcs in the func models of release 1.0. The shift models give the same values to within 0.01 ps. The worst clock slew at a register clock pin was 40.2 ps at TT, within the 60 ps limit (runs/29).
 
-For the tile's tree, the block's ``clk`` pin should be taken as a sink whose insertion delay is the mean arrival above, because the port budgets count from it. The mean arrival falls from 330.5 ps at SS to 200.5 ps at FF (runs/21). Where the tile's own latency to the registers next to the block scales differently between corners, the difference at each corner comes out of the budgets and hold margins as described in Port timing. The model must be timed with a propagated clock. With an ideal clock at the tile, the timer shifted the clock at the model's pin by the model's insertion delay in run 10's draft models (runs/12). This was not tried again with the models of runs 17 and 19.
+For the tile's tree, the block's ``clk`` pin should be taken as a sink whose insertion delay is the mean arrival above, because the port budgets count from it. The mean arrival falls from 330.5 ps at SS to 200.5 ps at FF (runs/29). Where the tile's own latency to the registers next to the block scales differently between corners, the difference at each corner comes out of the budgets and hold margins as described in Port timing. The model must be timed with a propagated clock. With an ideal clock at the tile, the timer shifted the clock at the model's pin by the model's insertion delay in run 10's draft models (runs/12). This was not tried again with later models, including those of release 1.0.
 
-Run 19's clock tree was built in run 15, whose routed database the ECO stage repaired in two rounds. The builder balances levels across the clock gates. After the tree, strings of ``BUFx2_ASAP7_75t_L`` delay buffers, in steps of 20 ps, bring every register clock pin (free and gated flops and SRAMs) within a 40 ps window below the latest one at SS, on the placement's estimate. The project's clock report on run 19's extracted database gives the following (runs/19):
+The release's clock tree was built in run 28 from an empty folder, and its clock tree stage gave the same summary as that of run 25 (runs/28). The ECO stage then repaired the routed database in two rounds. The builder balances levels across the clock gates. After the tree, strings of ``BUFx2_ASAP7_75t_L`` delay buffers, in steps of 20 ps, bring every register clock pin (free and gated flops and SRAMs) within a 40 ps window below the latest one at SS, on the placement's estimate. The project's clock report on run 28's extracted final database gives the following (runs/29):
 
-.. list-table:: Arrival at the register clock pins, run 19
+.. list-table:: Arrival at the register clock pins, release 1.0
    :header-rows: 1
 
    * - corner
@@ -502,46 +502,46 @@ Run 19's clock tree was built in run 15, whose routed database the ECO stage rep
    * - SS, latest arrival
      - free flops
      - 9,158
-     - 328.4
-     - 355.6
-     - 405.6
+     - 328.9
+     - 355.8
+     - 406.8
    * - SS, latest arrival
      - gated flops
      - 5,848
-     - 336.7
-     - 350.2
-     - 364.6
+     - 336.2
+     - 350.0
+     - 365.8
    * - SS, latest arrival
      - SRAMs
      - 20
-     - 332.5
-     - 356.7
-     - 369.3
+     - 332.4
+     - 357.0
+     - 370.1
    * - FF, earliest arrival
      - free flops
      - 9,158
-     - 172.3
-     - 188.3
-     - 225.1
+     - 172.8
+     - 188.5
+     - 225.8
    * - FF, earliest arrival
      - gated flops
      - 5,848
-     - 176.4
-     - 184.8
+     - 175.6
+     - 184.7
      - 195.0
    * - FF, earliest arrival
      - SRAMs
      - 20
      - 176.3
-     - 189.4
-     - 199.9
+     - 189.5
+     - 200.4
 
-Over all register clock pins the skew is 77.3 ps at SS and 52.8 ps at FF, as in run 17, so the routed tree is wider than the 40 ps window set on the estimate and than the project's own target of 50 ps at SS. The mean insertion is 353.5 ps at SS and 187.0 ps at FF. The report counts 916 hold cells in the database against 912 in run 17, and the second ECO round added 4 hold buffers (runs/19).
+Over all register clock pins the skew is 77.8 ps at SS and 53.0 ps at FF (runs/29), and 77.3 ps and 52.8 ps in run 19. The routed tree is therefore wider than the 40 ps window set on the estimate and than the project's own target of 50 ps at SS. The mean insertion is 353.5 ps at SS and 187.0 ps at FF. The report counts 918 hold cells in the database against 916 in run 19 (runs/29).
 
 Power
 -----
 
-The block's supply pins are its M8 and M9 straps, 1.6 um wide. Each rail has one strap every 10.8 um on each layer, and the two rails are 5.4 um apart. The M8 straps run east to west across the core and the M9 straps north to south. Below them the block's own grid runs through M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps cross the macros' M4 supply pins. The table was generated from run 19's abstract together with the pin map and is the same as those of runs 17 and 10.
+The block's supply pins are its M8 and M9 straps, 1.6 um wide. Each rail has one strap every 10.8 um on each layer, and the two rails are 5.4 um apart. The M8 straps run east to west across the core and the M9 straps north to south. Below them the block's own grid runs through M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps cross the macros' M4 supply pins. The table was generated from the release's abstract together with the pin map and is the same as those of runs 19, 17 and 10.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -605,9 +605,9 @@ A tile that places the bumps at another offset from the block's origin, or mirro
    * - figure
      - value
    * - static IR drop, bump-fed
-     - 1.03% on VDD and 1.16% on VSS, against 3% per rail (runs/21)
+     - 1.03% on VDD and 1.16% on VSS, against 3% per rail (runs/29)
    * - power at TT in the bench's workload
-     - 96.8 mW, of which 68.0 mW in the 20 macros (runs/21)
+     - 96.8 mW, of which 68.0 mW in the 20 macros (runs/29)
    * - power added for each bank (``fakeram_256x64``)
      - 0.58 mW on top of its Liberty power, 3 mW in all at full rate
    * - power added for each descriptor macro (``fakeram7_64x256``)
@@ -618,7 +618,7 @@ Each macro's Liberty power in the workload is about 2.42 mW (runs/08, not measur
 Keep-out
 --------
 
-The south-east corner of the die, x = 234.346 to 248.346 um and y = 0 to 14 um, is kept free for the tile's thermal and process monitor on every layer up to M7. It holds no row, standard cell, pin or wire of the block on M1 to M7, and the abstract's obstructions leave exactly this square open. The floorplan check's keep-out items (empty, blocked to routing and to placement) pass on run 19's final database (runs/21), and its abstract passed the readback's obstruction check (runs/19).
+The south-east corner of the die, x = 234.346 to 248.346 um and y = 0 to 14 um, is kept free for the tile's thermal and process monitor on every layer up to M7. It holds no row, standard cell, pin or wire of the block on M1 to M7, and the abstract's obstructions leave exactly this square open. The floorplan check's keep-out items (empty, blocked to routing and to placement) pass on run 28's final database, and the release's abstract passed the readback's obstruction check (runs/29).
 
 Above the keep-out the block's supply straps cross it:
 
@@ -678,7 +678,7 @@ Scan
 
 Every flop of the block except the reset synchronizer's two is a scan flop, in 8 chains balanced within one flop and ordered leaf by leaf along the clock tree. Each chain has its own ``scan_in`` and ``scan_out`` pin on the south edge, under the chain's slice of the block, from west to east (see Pin map). Shift runs at 100 MHz with ``scan_en`` high. The chains are inserted in layout, so the RTL ties ``scan_out`` low and only the netlist has the chains.
 
-.. list-table:: Chains of run 19 (runs/19)
+.. list-table:: Chains of release 1.0 (runs/29)
    :header-rows: 1
 
    * - chain
@@ -720,19 +720,19 @@ Every flop of the block except the reset synchronizer's two is a scan flop, in 8
 
 The scan flops are the kit's SDFH cells, which have only a QN output, and each flop's QN drives the next flop's SI. The data therefore inverts at every link, so a chain of odd length inverts from ``scan_in`` to ``scan_out`` and the state of each flop alternates in polarity along the chain. The pattern tool must take each flop's polarity from its place in the chain order.
 
-- ``scan_en`` is active high. It drives the SE pins of all 15,006 scan flops and the SE pins of the 64 clock gates, each without inversion (runs/19). On a clock gate SE is the test enable, which passes the clock while it is high, so every gated flop shifts. With ``scan_en`` low in capture, the clock gates follow their functional enables.
+- ``scan_en`` is active high. It drives the SE pins of all 15,006 scan flops and the SE pins of the 64 clock gates, each without inversion (runs/29). On a clock gate SE is the test enable, which passes the clock while it is high, so every gated flop shifts. With ``scan_en`` low in capture, the clock gates follow their functional enables.
 - The reset synchronizer's two flops (``u_reset_sync.stage1`` and ``rst_sync``) are outside the chains. Their output follows ``rst_n`` alone, so ``rst_n`` must be held steady through shift and capture. The project's shift and capture testbenches hold it high.
 - The 20 SRAM macros are not scanned and are black boxes to the chains, and the block has no memory BIST. Registers that capture from the macros' outputs (the quad return registers, for example) see only what the pattern tool's model of the macros gives them.
 - The time that ``scan_en`` takes to settle across its 15,070 SE pins is not reported, because both modes hold it constant and the models have no arc for it. The test controller must allow for it between shift and capture.
 
-``make views`` writes the scan description (``seq_top_scan.txt``), which gives the polarity of ``scan_en`` at every SE pin, each chain's ports, length and polarity, the flops and macros outside the chains with the reason for each, and the order of every chain from its ``scan_in``. It is traced from the delivered netlist, and it fails when an SE pin does not come from ``scan_en`` without inversion or when a flop stays outside the chains for no known reason. The shift simulation (``make scan-check``) of run 19's final netlist flushed all 8 chains and compared 512 bits over 1,940 edges (runs/21). Load, capture and unload (``make scan-capture``) passed on run 19's final netlist with 4 patterns, 60,024 flop values compared against the netlist's own response and no mismatch, and all 64 clock gates open in shift (runs/21). 15,006 of the 15,008 flops are on the chains.
+``make views`` writes the scan description (``seq_top_scan.txt``), which gives the polarity of ``scan_en`` at every SE pin, each chain's ports, length and polarity, the flops and macros outside the chains with the reason for each, and the order of every chain from its ``scan_in``. It is traced from the delivered netlist, and it fails when an SE pin does not come from ``scan_en`` without inversion or when a flop stays outside the chains for no known reason. The shift simulation (``make scan-check``) of run 28's final netlist flushed all 8 chains and compared 512 bits over 1,940 edges (runs/29). Load, capture and unload (``make scan-capture``) passed on the same netlist with 4 patterns, 60,024 flop values compared against the netlist's own response and no mismatch, and all 64 clock gates open in shift (runs/29). 15,006 of the 15,008 flops are on the chains.
 
-Since run 15 the chains are stitched again after the clock tree, so that the flops of one clock leaf follow each other. Run 19's chains have the same lengths and polarities as run 17's, and like them hold 80 more flops than run 10's (15,006 against 14,926), 10 more in each chain. The order differs from run 10's and was not compared with run 17's, so the pattern tool must take it from the scan description of run 19's views.
+Since run 15 the chains are stitched again after the clock tree, so that the flops of one clock leaf follow each other. The release's chains have the same lengths and polarities as those of runs 19 and 17, and like them hold 80 more flops than run 10's (15,006 against 14,926), 10 more in each chain. The order differs from run 10's and was not compared with that of run 19 or 17, so the pattern tool must take it from the scan description of the release's views.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final database into ``$(BUILD_DIR)/views``, and ``make views-check`` reads them back against that database. The set for the tile is in ``build/seq/views`` and was written from run 19's final database (runs/19). Its README, the models and the scan description name commit 4ce12d3 with local changes. The draft set in ``build/run10/views`` (runs/12) only tested the scripts and must not be used.
+``make views`` writes the views of the final database into ``$(BUILD_DIR)/views``, and ``make views-check`` reads them back against that database. The set for the tile is that of release 1.0, written into ``build/seq/views`` of the release build from run 28's final database (runs/29). Its README, the models and the scan description name commit bfa2c5e. The draft set in ``build/run10/views`` (runs/12) only tested the scripts and must not be used.
 
 .. list-table::
    :header-rows: 1
@@ -764,21 +764,21 @@ Hand-off views
    * - ``README.txt``
      - the database and commit that the views come from, and the script that made each file
 
-The readback compares the abstract's pins with the database rectangle by rectangle, checks that every signal pin touches the die's edge, that the supply pins lie on M8 and M9 only and that the obstructions cover M1 to M7 exactly but for the keep-out. It passed on run 19's views, with 698 pins against 698 in the database, for the func and the shift models at SS, TT and FF (runs/19). ``make views-check`` also required the readback to fail on a copy of the abstract with ``clk`` moved by 0.2 um, and the scan description to fail on a netlist with an inverted SE and an unscanned flop, and both did. The readback also times 7 inputs and 7 outputs through the models in a tile netlist and compares them with the block.
+The readback compares the abstract's pins with the database rectangle by rectangle, checks that every signal pin touches the die's edge, that the supply pins lie on M8 and M9 only and that the obstructions cover M1 to M7 exactly but for the keep-out. It passed on the release's views, with 698 pins against 698 in the database, for the func and the shift models at SS, TT and FF (runs/29). ``make views-check`` also required the readback to fail on a copy of the abstract with ``clk`` moved by 0.2 um, on the late models read in place of the early ones and on a cut early model, and the scan description to fail on a netlist with an inverted SE and an unscanned flop. All four failed as required (runs/29). The readback also times 7 inputs and 7 outputs through the models in a tile netlist and compares them with the block.
 
 The views have these known limits:
 
-- A late model holds one clock-to-output value for each output arc, the latest. Read alone, it lets the tile's hold check at an output see data 28.1 to 52.8 ps later than the block's earliest at SS and 14.5 to 29.9 ps later at FF (runs/19, 7 outputs), which is optimistic for hold. The early models carry the earliest value instead. The tile reads each corner's late model with ``read_liberty -max`` and its early model with ``read_liberty -min``. Both hold the cell ``seq_top`` with the same pins and arcs, so the timer takes setup from the late model and hold from the early one.
-- Each clock-to-output table of an early model is the late table moved by the block's earliest arrival at the port less the late table's value. Both are taken at 5 fF, the output load of the SDC, without derates, and the table is read at that load plus the port's own capacitance, as the timer reads it. On run 19's final database the tables moved by 26.9 to 55.9 ps at SS, 19.2 to 38.5 ps at TT and 14.3 to 31.2 ps at FF, the same in both modes (515 arcs). Read back beside the late models, these early models gave the block's earliest clock-to-output to 0.0 ps at every corner in both modes (7 outputs, runs/24). ``make views-check`` allows 0.5 ps and fails when the late models are read in place of the early ones. Against the block with the sign-off's derates and drivers, the early clock-to-output lies 4.2 to 9.4 ps early at SS, between 0.5 ps early and 3.3 ps late at TT, and 2.4 to 5.1 ps late at FF (runs/24), so the tile's own early derate is needed on it. The set in ``build/seq/views`` was written before the early models, so ``make views`` must be run again to add them.
-- Away from 5 fF an early table follows the slope of the late table. Against the block's earliest arrival at 11.52 fF, the early tables of run 19's final database lie 0.2 to 1.0 ps early at SS and 0.2 to 0.9 ps early at TT and FF. At SS they lie up to 0.4 ps late at 2.88 fF, which is optimistic for hold, and 0.6 to 2.8 ps early at 23.04 fF (func, all 515 arcs, runs/24). Other loads, and the shift models away from 5 fF, were not compared.
-- The models are written as the timer measures them, without derates, uncertainty or driving cells. Against the block with the sign-off's derates and drivers they ask 49 to 51 ps less hold at SS, 30 to 31 ps at TT and 21 to 23 ps at FF, and give a latest clock-to-output 43 to 48 ps earlier at SS. Setup differs by -17 to +4 ps (runs/19). The tile applies its own derates and clock driver to the model, which recovers part of this. How much was not measured.
-- Input setup and hold in the models equal the block's figures under the same conditions to 0.1 ps at every corner, and the latest clock-to-output lies 12.8 to 14.3 ps above the block's at SS, 8.8 to 9.3 ps at TT and 6.2 to 6.6 ps at FF (runs/19). This comes from ``write_timing_model``, which measures each output with the SDC's 5 fF load on it and files the value under the port's own capacitance, so the late tables read late by the delay of that load (runs/24). It errs on the safe side for setup at the tile. Only 14 ports were compared. Since runs/24 the shift models are compared with the block in ``shift`` as well, without the sign-off's terms, and give the same figures as the func models.
+- A late model holds one clock-to-output value for each output arc, the latest. Read alone, it lets the tile's hold check at an output see data 28.1 to 53.1 ps later than the block's earliest at SS and 14.5 to 29.9 ps later at FF (runs/29, 7 outputs), which is optimistic for hold. The early models carry the earliest value instead. The tile reads each corner's late model with ``read_liberty -max`` and its early model with ``read_liberty -min``. Both hold the cell ``seq_top`` with the same pins and arcs, so the timer takes setup from the late model and hold from the early one.
+- Each clock-to-output table of an early model is the late table moved by the block's earliest arrival at the port less the late table's value. Both are taken at 5 fF, the output load of the SDC, without derates, and the table is read at that load plus the port's own capacitance, as the timer reads it. In the release's models the tables moved by 26.9 to 55.9 ps at SS, 19.1 to 38.6 ps at TT and 14.2 to 31.4 ps at FF, the same in both modes (515 arcs, runs/29). Read back beside the late models, these early models gave the block's earliest clock-to-output to 0.0 ps at every corner in both modes (7 outputs, runs/29). ``make views-check`` allows 0.5 ps and fails when the late models are read in place of the early ones. Against the block with the sign-off's derates and drivers, the early clock-to-output lies 4.1 to 9.4 ps early at SS, between 0.6 ps early and 3.2 ps late at TT, and 2.4 to 5.2 ps late at FF (runs/29), so the tile's own early derate is needed on it.
+- Away from 5 fF an early table follows the slope of the late table. Against the block's earliest arrival at 11.52 fF, the early tables of run 19's final database lie 0.2 to 1.0 ps early at SS and 0.2 to 0.9 ps early at TT and FF. At SS they lie up to 0.4 ps late at 2.88 fF, which is optimistic for hold, and 0.6 to 2.8 ps early at 23.04 fF (func, all 515 arcs, runs/24). This comparison was not made again on the release's models. Other loads, and the shift models away from 5 fF, were not compared.
+- The models are written as the timer measures them, without derates, uncertainty or driving cells. Against the block with the sign-off's derates and drivers they ask 49 to 51 ps less hold at SS, 30 to 31 ps at TT and 21 to 23 ps at FF, and give a latest clock-to-output 43 to 48 ps earlier at SS. Setup differs by -17 to +4 ps (runs/29, 7 inputs and 7 outputs). The tile applies its own derates and clock driver to the model, which recovers part of this. How much was not measured.
+- Input setup and hold in the models equal the block's figures under the same conditions to 0.1 ps at every corner, and the latest clock-to-output lies 12.7 to 14.3 ps above the block's at SS, 8.8 to 9.3 ps at TT and 6.2 to 6.6 ps at FF (runs/29). This comes from ``write_timing_model``, which measures each output with the SDC's 5 fF load on it and files the value under the port's own capacitance, so the late tables read late by the delay of that load (runs/24). It errs on the safe side for setup at the tile. Only 14 ports were compared. The shift models, compared with the block in ``shift`` without the sign-off's terms, give the same figures as the func models (runs/29).
 - ``scan_en`` has no arc, since both modes hold it constant. ``rst_n`` has a setup arc only. The 11 outputs ``rtr_sts_data[63]`` and ``rtr_sts_data[59:50]`` are tied low and have no arc.
-- The shift models equal the func models but for the ``clk`` pin's fall insertion, which differs by less than 0.01 ps (runs/19). Run 10's draft shift model at SS had an earliest clock rise 48.1 ps later than its func model (runs/12). Why that difference has gone was not looked into.
+- The shift models equal the func models but for the ``clk`` pin's fall insertion, which differs by less than 0.01 ps (runs/29). Run 10's draft shift model at SS had an earliest clock rise 48.1 ps later than its func model (runs/12). Why that difference has gone was not looked into.
 - The models list VDD and VSS as plain input pins without ``pg_pin`` groups. How a tile links them was not tried.
 - The abstract has no antenna data.
 - The SDC views set port delays against a register clock pin inside the block, so they need the block's netlist. They were not read back.
-- The GDS is a copy of the final stream, with the same checksum as the stream that run 21 signed off, and was not compared with the abstract. The physical netlist was not read back or compared with the layout.
+- The GDS is a copy of the final stream, with the same checksum as the stream that run 29 signed off, and was not compared with the abstract. The physical netlist was not read back or compared with the layout.
 - The sign-off command was not run on the views.
 - The SRAM macros have typical-only Liberty views, which every corner uses with 10% derates. Timing through the macros at SS and FF is therefore an estimate, in the models as in the block's sign-off.
 
@@ -794,20 +794,19 @@ The open items of the sign-off (``signoff/pending``) and the flow's own budgets,
      - figure
      - effect at the tile
    * - utilization
-     - 61.3% of the 22,211 um2 free area at run 19's final database, against a starting utilization of 52% (runs/21)
+     - 61.3% of the 22,211 um2 free area at run 28's final database, against a starting utilization of 52 +- 5% (runs/29). The floorplan check judges the starting figure at every stage and fails this item, as in run 21, and ``make signoff`` exits with an error on it alone.
      - none, the outline is fixed
    * - region budgets
-     - address-unit strips at 61.5% and 63.8%, crossbar and line queue at 65.0%, descriptor channels 675 nets against 715 and 724 tracks, at the placement of run 15 that run 19 starts from (runs/15), not measured again after the two ECO rounds
-     - none, the block routes with 0 violations (runs/21)
+     - address-unit strips at 61.5% and 63.8%, crossbar and line queue at 65.0%, descriptor channels 675 nets against 715 and 724 tracks, at the placement of run 28 (runs/28), the same as at the placement of run 15, not measured again after the two ECO rounds
+     - none, the block routes with 0 violations (runs/29)
 
-Setup in ``func`` at SS, which run 18 left open, is met in run 21 and has left the list. The worst setup slack at SS is now +3.9 ps, and the worst path still runs from ``start_valid`` to the write-data registers of bank 2 in quad 0 (runs/21). Hold, slew and the port-register skew, which were open on run 10's database, pass as they did in run 18. Hold is met at every corner in both modes, with 2.8 ps at FF the least, on a scan path into ``u_slot_mtx.entries[861]``. No pin is over its slew or capacitance limit, and the worst slew is 294.4 ps at FF against 320 ps (runs/21). The port-register skew is in Clock.
+Setup in ``func`` is met at every corner, with +7.9 ps at SS the least, on a path from ``u_align.pc[0]`` to ``u_lineq.ptr_copy[0].ptr[9]`` (runs/29). Run 21's worst path, from ``start_valid`` to the write-data registers of bank 2 in quad 0, is no longer the worst. Hold, slew and the port-register skew, which were open on run 10's database, pass. Hold is met at every corner in both modes, with +4.1 ps at FF the least, on a scan path into ``u_slot_mtx.entries[688]``. No pin is over its slew or capacitance limit. The worst slew is 270.5 ps at SS, 244.8 ps at TT and 257.8 ps at FF against 320 ps, so the 15 loads of ``net29940`` that were over the limit in runs/26 now pass (runs/29). The port-register skew is in Clock.
 
-Run 19 repaired run 15's routed database in two rounds of the ECO stage. The first round repeated run 17 exactly and left setup at SS at -9.9 ps, because its repair had timed the new net of one slew buffer on the placement's estimate. The second round repaired again from the first round's extracted routed database, so the changed nets were timed from their wires. It added 10 cells and resized 6, and its route cost 7 ps of the +10.9 ps that the repair reported (runs/19). The margins left for setup at SS and hold at FF are small, +3.9 ps and +2.8 ps (runs/21).
+Run 28 repaired its routed database in two rounds of the ECO stage. Its stage results up to the first round repeat those of run 25 exactly. The first round read -8.5 ps of setup at SS on the extracted database and reported +10.4 ps after its repair, on the estimate for the changed nets, with 122 cells added, resized or moved. The second round repaired again from the first round's extracted routed database, which read -26.2 ps at SS, and reported +10.7 ps. Its slew split then found the 15 loads of ``net29940`` over 320 ps at FF, as in runs/26, and moved 39 of the 77 loads to ``slew_split_030060``, which left the worst load slew at 55.0 ps on the old net and 69.1 ps on the new one, on the estimate. The round changed 12 cells and routed 29 nets again. The final stage measured +7.9 ps of setup at SS and +4.1 ps of hold at FF, with no slew or capacitance violation (runs/28). The margins left for setup at SS and hold at FF are small.
 
 Other limitations:
 
-- The block is signed off by run 21 (``SIGNOFF PASS seq: 28 passed``). DRC ran on 100 of the die's 500 windows, and the other four fifths were not checked. The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no devices (runs/21).
-- The views and figures in these notes come from run 19's database. A rebuild will change them, and the pin positions can move as well, since the flow fixes only each edge's pin region.
-- Release 1.0 has not been made. Run 19's database was built on the folder of run 15, whose stages up to detailed route were up to date. The first build from an empty folder (run 25) failed the release bars on slew: 15 loads of one 77-load net on the ``start_valid`` path were over the limit at FF, worst 340.4 ps against 320 ps, from the routed wire (runs/26). The flow now has a third ECO round for such nets, and the second build from an empty folder has not yet reached it (runs/27). Such a build takes about 7 h 45 min before the sign-off (runs/19, runs/25). The views of the release will come from its own final database, and its pins, timing and figures can differ from run 19's.
-- Hold at FF has little margin in the block: +2.8 ps on run 19's database (runs/21) and +4.1 ps in the final stage of run 25 (runs/25). In flat timing of a top with a block's netlist and parasitics, hold inside a block has been seen 4 to 6 ps worse than in the block timed alone with this kit (the sign-off command's notes on closing, ASAP7 section), which this margin does not cover. It was not measured for this block. Tile sign-off should time the block's hold paths at FF flat, from its netlist and SPEF, and not from the models alone. The block's own margin was not raised for this release.
+- Release 1.0 was made from run 28's build at commit bfa2c5e. Its release bars give ``SIGNOFF PASS seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (runs/29). The first release-bar run on the same database found no lock reference and gave ``SIGNOFF PASS seq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``. DRC ran on 100 of the die's 500 windows, and the other four fifths were not checked. The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no devices (runs/29).
+- The views and figures in these notes come from run 28's database. A rebuild will change them, and the pin positions can move as well, since the flow fixes only each edge's pin region. Run 28 took 2 h 41 min from synthesis to GDS. A second build from an empty folder, run 27, left run 25's course at its detailed route for a reason that was not traced, so another build from an empty folder can also differ from run 28 (runs/28).
+- Hold at FF has little margin in the block: +4.1 ps on the release's database (runs/29), against +2.8 ps on run 19's (runs/21). In flat timing of a top with a block's netlist and parasitics, hold inside a block has been seen 4 to 6 ps worse than in the block timed alone with this kit (the sign-off command's notes on closing, ASAP7 section), which this margin does not cover. It was not measured for this block. Tile sign-off should time the block's hold paths at FF flat, from its netlist and SPEF, and not from the models alone. The block's own margin was not raised for this release.
 - Stated in their own sections: the estimates that rest on typical-only SRAM views (Power, Hand-off views), the share of the IR limit between the tile and the block (Power), the settling time of ``scan_en`` (Scan) and the limits of the views (Hand-off views).
