@@ -348,12 +348,15 @@ vt-check: check-netlist
 
 # Clock arrival at every register clock pin of a routed database, SS and TT
 # latest and FF earliest, each corner in a session of its own, on the
-# extracted parasitics.
+# extracted parasitics, with the clock network's share of power.
+# CLOCK_SPEF=estimate reads a database before routing on the placement's
+# estimate (CHECK_STAGE=4_cts).
 CLOCK_REPORT = $(BUILD_DIR)/reports/$(CHECK_STAGE).clock.txt
+CLOCK_SPEF ?= $(BUILD_DIR)/$(CHECK_STAGE).spef
 clock-report:
 	@rm -f $(CLOCK_REPORT)
 	for corner in SS TT FF; do \
-	  env CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb CLOCK_SPEF=$(BUILD_DIR)/$(CHECK_STAGE).spef \
+	  env CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD_DIR)/$(CHECK_STAGE).odb CLOCK_SPEF=$(CLOCK_SPEF) \
 	    CLOCK_REPORT=$(CLOCK_REPORT).$$corner $(OPENROAD) tests/clock/report.tcl || exit 1; \
 	  cat $(CLOCK_REPORT).$$corner >> $(CLOCK_REPORT); echo >> $(CLOCK_REPORT); \
 	done

@@ -23,7 +23,13 @@ read_db $::env(CLOCK_DB)
 set_parasitics
 set ::clock_tree_built 1
 read_constraints func
-read_spef $::env(CLOCK_SPEF)
+# CLOCK_SPEF=estimate takes the placement's estimate in place of extracted
+# wires, for a database before routing (the tree stage's).
+if {$::env(CLOCK_SPEF) eq "estimate"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(CLOCK_SPEF)
+}
 
 set output [open $::env(CLOCK_REPORT) w]
 proc pin_arrival {iterm} [format {
@@ -65,4 +71,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts $output [format "%-22s %8d" hold_cells $hold_cells]
 puts $output [format "%-22s %8d" delay_cells $delay_cells]
+
+# CLOCK NETWORK POWER
+# report_power's groups at this corner, with the timer's default activity
+# (0.1 at the inputs, propagated through the logic; the clock toggles every
+# cycle). The Clock group holds the tree's buffers, the delay strings and
+# the clock gates; the flops' own clock pin power stays in Sequential. The
+# sign-off's power figure, with the bench workload, is the block's power;
+# this one only compares clock trees. design_power gives four figures
+# (internal, switching, leakage, total) for each of total, sequential,
+# combinational, clock, macro and pad.
+set power [sta::design_power [sta::cmd_scene]]
+if {[llength $power] != 24} {
+  utl::error FLW 91 "design_power gave [llength $power] figures, not 24."
+}
+set total_power [lindex $power 3]
+set clock_power [lindex $power 15]
+if {!($total_power > 0) || !($clock_power > 0)} {
+  utl::error FLW 92 "No power figure for the clock network ($clock_power W of $total_power W)."
+}
+puts $output [format "%-22s %8.2f" clock_power_mw [expr {$clock_power * 1e3}]]
+puts $output [format "%-22s %8.2f" total_power_mw [expr {$total_power * 1e3}]]
+puts $output [format "%-22s %8.1f" clock_share_pct [expr {100.0 * $clock_power / $total_power}]]
 close $output
