@@ -67,7 +67,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan global_place place cts route eco eco2 eco3 final gds views views-check check ci-flow image clean
+.PHONY: all synth floorplan global_place place cts route eco eco2 eco3 eco4 final gds views views-check check ci-flow image clean
 
 all: place
 
@@ -128,14 +128,26 @@ slew_eco_command = sh -c "env ECO_SOURCE=$(1) ECO_STAGE=$(2) $(OPENROAD) flow/ec
 eco3: eco2
 	$(call run_stage,5_5_eco,5_4_eco,$(SLEW_ECO_INPUTS) flow/$(DESIGN)/eco3_access.txt,5_5_eco.odb,$(call slew_eco_command,5_4_eco,5_5_eco,flow/$(DESIGN)/eco3_access.txt),$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
 
-# ECO counts the rounds that the final stage takes: 2 by default, the second
+# The third timing round repairs again from the second round's routed and
+# extracted database. Run 32's second round left -16.0 ps at SS on the
+# extracted wires after +7.4 ps on its estimate, on the line queue's write
+# broadcast, whose split nets the estimate reads faster than their routes
+# (runs/32). Taken with ECO=4.
+eco4: eco2
+	$(call run_stage,5_6_eco,5_4_eco,$(ECO_INPUTS) flow/$(DESIGN)/eco4_access.txt,5_6_eco.odb,$(call eco_command,5_4_eco,5_6_eco,flow/$(DESIGN)/eco4_access.txt),$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
+
+# ECO counts the rounds that the final stage takes: 4 by default, the
+# third timing round's database (runs/32); 2 the second
 # timing round's database (runs/19, with the slew split since runs/28), 3 the
 # separate slew round's (runs/26), 1 the first round's (run 17 in runs/17), 0
 # the detailed route's (run 15). Each ECO route visits the whole die in its
 # first passes and takes 65 to 85 minutes, so each round saved shortens a
 # build from an empty folder by about that much.
-ECO ?= 2
-ifeq ($(ECO),3)
+ECO ?= 4
+ifeq ($(ECO),4)
+FINAL_SOURCE := 5_6_eco
+final: eco4
+else ifeq ($(ECO),3)
 FINAL_SOURCE := 5_5_eco
 final: eco3
 else ifeq ($(ECO),2)

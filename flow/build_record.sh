@@ -27,7 +27,7 @@ route_figures() {
 }
 
 status=0
-for stage in 1_synth 2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route 5_route 5_3_eco 5_4_eco 5_5_eco 6_final; do
+for stage in 1_synth 2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route 5_route 5_3_eco 5_4_eco 5_5_eco 5_6_eco 6_final; do
   file=$build/$stage.odb
   [ "$stage" = 1_synth ] && file=$build/1_synth.v
   if [ ! -f "$file" ]; then
@@ -52,7 +52,7 @@ for stage in 1_synth 2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route
   case $stage in
     5_route)
       route_figures "$build/logs/5_route.log" ;;
-    5_3_eco|5_4_eco|5_5_eco)
+    5_3_eco|5_4_eco|5_5_eco|5_6_eco)
       log=$(ls "$build"/logs/${stage}_route_*.log 2>/dev/null | sort | tail -n 1)
       if [ -n "$log" ]; then
         route_figures "$log"
