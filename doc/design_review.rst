@@ -208,11 +208,11 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
    * - C9
      - Release 1.0's routed tree spread its register clock pins over 77.8 ps at SS against the own target of 50 ps. A 40 ps window set on the estimate acted as about 60 ps, because a delay string was only added for a whole step, and routing added about 15 ps more (runs/15, runs/20).
      - Window 25 ps with strings rounded to the nearest step and six balance rounds, and a flavor trim of the routed tree's leaves on the extracted wires at the start of each ECO round (specification, Clock tree).
-     - Open. Run 31's tree read 37.7 ps on the estimate. Its detailed route read 55.9 ps extracted, the earliest pins 26 ps earlier than estimated and the latest 9 ps, with 52% of the clock wire on M2 and M3. The first ECO round's trim took it to 43.9 ps on the extracted wires (runs/31). The routed figure after both rounds is not yet measured.
+     - Met on run 32's two-round database: 44.0 / 41.8 / 35.7 ps at SS / TT / FF on the extracted wires (``make clock-report``), from 55.9 ps after the detailed route and 43.9 ps after the first round's trim (runs/32). Not yet signed off as a release.
    * - C10
      - Hold at FF was +4.1 ps on release 1.0's database. Hold inside a block of this kit reads 4 to 6 ps worse in a top's flat timing (the sign-off command's notes on closing, ASAP7 section), and the integration notes ask the tile to time the block flat.
      - Every hold repair keeps 9 ps of margin, in place of 5.
-     - Open. Hold at FF +9.0 ps after the tree and +3.9 ps after global routing on the estimate, +0.1 ps on the extracted wires before the first ECO round and +9.0 ps after its repair, on the estimate for the changed nets (runs/31). The figure after the ECO routes and at sign-off is not yet measured.
+     - Met on run 32's two-round database at sign-off: +22.2 / +14.9 / +9.1 ps at SS / TT / FF in both modes, with 1,105 hold cells against 918 (runs/32). Setup at SS was -16.0 ps there, and -1.0 ps after a third round in the flow's summary, so the release that carries it is not yet made.
    * - C11
      - The flow fixed only each edge's pin region, so a rebuild could move the 208 DMA pins that the abutting engine must meet.
      - Every signal pin is placed from the pin map ``flow/seq/pins.txt``, which holds release 1.0's positions, and the floorplan and the views' readback fail on any difference from it.
@@ -224,4 +224,4 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
    * - C13
      - A late functional fix needs new cells, which a metal-only change cannot place.
      - 112 groups of 15 spare cells on a 15.3 x 15.6 um grid, tied, unclocked, off the chains, held FIRM and dont_touch (specification, Spare cells).
-     - 1,680 spare cells placed in run 31 and unchanged through the tree stage in a trial; the scan checks count the 224 spare flops apart and fail on a clocked one (runs/30, runs/31).
+     - 1,680 spare cells placed in runs 31 and 32; in run 32 their listing (master, place, status, pins' nets) was the same at placement and in the final database of three ECO rounds; the scan checks count the 224 spare flops apart and fail on a clocked one (runs/30, runs/32).

@@ -332,4 +332,14 @@ Every run below was made on this machine with the committed scripts. Slack is se
      - 0 after detailed route
      - n/a
 
+   * - 32-release-1.1
+     - 10fcb01
+     - release 1.1 build from an empty folder at 71ebcc0 (stage inputs of run 31), release steps after two ECO rounds (sign-off FAIL on setup), third ECO round added; tree-stage repeatability trials
+     - -16.0 (sign-off, two rounds); -1.0 (flow, three rounds)
+     - -447 (sign-off, two rounds)
+     - +22.2 / +9.1 (sign-off, two rounds)
+     - 0
+     - DRC, LVS and routing clean in the two-round sign-off
+     - 13,652
+
 The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 28's final database, which is release 1.0's.

@@ -49,19 +49,20 @@ Release 1.0 is commit bfa2c5e, tagged `release-1.0`. Its build is run 28 and its
 
 The figures in Status come from this release unless their row names another run. Open items stay as listed there and in `runs/29-release-1.0.rst`: the own 50 ps skew target, the utilization item (since changed, see Release 1.1), hold at FF (+4.1 ps) against a top's flat timing, DRC on one fifth of the die, and estimates through the typical-only SRAM views.
 
-## Release 1.1 (in progress)
+## Release 1.1 (not yet made)
 
-Release 1.1 is a respin of the frozen RTL (10fcb01) for the tile's integration, with these flow changes. Its build from an empty folder, run 31 (runs/31-release-1.1-build.rst), has reached the first ECO round, and the release steps have not run, so none of release 1.1's sign-off figures exists yet.
+Release 1.1 is a respin of the frozen RTL (10fcb01) for the tile's integration. Run 32 (runs/32-release-1.1.rst) built it from an empty folder. After the flow's two ECO rounds its release steps failed setup at SS by 16.0 ps on the line queue's write broadcast, while every other sign-off item and every own check passed, `make signoff`'s floorplan check included. A third timing ECO round was added (`make eco4`, now the default, `ECO=4`), and it left -1.0 ps at SS on one endpoint in the flow's final summary. The release steps were not run on that database, so no release 1.1 exists and no figure below is signed off.
 
-| item | change | measured so far |
+| item | change | measured (run 32) |
 |---|---|---|
-| `make signoff` exit status | the floorplan check judges the starting utilization that global placement stores in the database, and prints the database's own figure beside it | 51.7% stored (run 31, CI placement); the check fails on two bad copies in CI (`make check-bad-utilization`) |
-| clock skew 50 ps at SS, routed | window 25 ps, strings rounded to the nearest step, six rounds; each ECO round trims the routed tree's leaves by flavor on the extracted wires (specification, Clock tree) | 37.7 ps after the tree on the estimate, 55.9 ps on the detailed route's extracted wires, 43.9 ps after the first ECO round's trim; the routed clock nets lie 52% on M2 and M3, against the M5 of the tree's wire model (run 31) |
-| hold for the tile | every hold repair keeps 9 ps of margin in place of 5 | +9.0 ps at FF after the tree and +3.9 ps after global routing on the estimate; +0.1 ps on the extracted wires before the first ECO round and +9.0 ps after its repair, on the estimate for the changed nets (run 31) |
-| spare cells | 112 groups of 15 on a 15.3 x 15.6 um grid, tied, unclocked, off the chains, FIRM and dont_touch (specification, Spare cells) | 1,680 spare cells placed and held through the tree stage (run 31) |
-| pins for abutment | every signal pin placed from `flow/seq/pins.txt`, release 1.0's positions; the floorplan and the views' readback fail on any difference | 696 pins placed from the map (run 31) |
-| a build that repeats | address randomization off for every OpenROAD run, the mirroring on one thread, `flow/build_record.sh` for stage hashes, `make layout-def` and `make restore-layout` for the released layout | three builds equal up to placement; the clock tree stage named two pairs of hold buffers in the other order in one of them (runs/30, runs/31) |
-| region budget | stated in the specification: every region at most 67% at placement, each descriptor channel at most 95% of its tracks | 66.0% at most, channels 94.4% and 93.2%; global route without overflow and detailed route to 0 violations (run 31) |
+| `make signoff` exit status | the floorplan check judges the starting utilization that global placement stores in the database, and prints the database's own figure beside it | the check passed on the two-round final database (start 51.7%, that database 62.4%); `make signoff` still exited 1 there, on setup |
+| clock skew 50 ps at SS, routed | window 25 ps, strings rounded to the nearest step, six rounds; each ECO round trims the routed tree's leaves by flavor on the extracted wires (specification, Clock tree) | 44.0 / 41.8 / 35.7 ps at SS / TT / FF on the two-round extracted database, against 77.8 ps at SS in release 1.0; met |
+| hold for the tile | every hold repair keeps 9 ps of margin in place of 5 | sign-off hold +22.2 / +14.9 / +9.1 ps at SS / TT / FF in both modes on the two-round database, against +4.1 ps at FF; 1,105 hold cells against 918 |
+| spare cells | 112 groups of 15 on a 15.3 x 15.6 um grid, tied, unclocked, off the chains, FIRM and dont_touch (specification, Spare cells) | 1,680 spare cells, the same at placement and in the final database |
+| pins for abutment | every signal pin placed from `flow/seq/pins.txt`, release 1.0's positions | the abstract's pin and supply tables equal release 1.0's |
+| a build that repeats | address randomization off, the mirroring on one thread, `flow/build_record.sh` with database and DEF hashes, `make layout-def` and `make restore-layout` | runs 31 and 32, from empty folders on two machines, gave the same databases from the tree stage to the detailed route; the tree stage's database order varies with the environment and working folder, with an equal DEF |
+| region budget | every region at most 67% at placement, each descriptor channel at most 95% of its tracks (specification) | 66.0% at most, channels 94.4% and 93.2%, 0 overflow, 0 routing violations |
+| setup at SS | not to fall below release 1.0's +7.9 ps | -16.0 ps signed off after two rounds; -1.0 ps in the flow's summary after three rounds; missed |
 
 ## Hand-off views and notes
 
@@ -103,7 +104,7 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 ## Commands
 
 - Test command (what CI runs): `make ci`
-- Flow: `make gds` (the final stage takes the second timing ECO round's database, each timing round ending with the slew split of `flow/slew_split.tcl`; `ECO=3` takes the separate slew round's, `ECO=1` the first round's and `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco`, `make eco2`, `make eco3` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and for each mode at SS, TT and FF a late Liberty model for `read_liberty -max` and an early one for `-min`), `make views-check` to read them back against the final database. Every OpenROAD run starts with address randomization off, and `flow/build_record.sh [BUILD_DIR]` prints each stage's database hash with its slacks and route figures, to compare two builds stage by stage
+- Flow: `make gds` (the final stage takes the third timing ECO round's database, each timing round ending with the slew split of `flow/slew_split.tcl`; `ECO=2` takes the second round's, `ECO=3` the separate slew round's, `ECO=1` the first round's and `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco`, `make eco2`, `make eco3` and so on for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and for each mode at SS, TT and FF a late Liberty model for `read_liberty -max` and an early one for `-min`), `make views-check` to read them back against the final database. Every OpenROAD run starts with address randomization off, and `flow/build_record.sh [BUILD_DIR]` prints each stage's database hash with its slacks and route figures, to compare two builds stage by stage
 - Released layout (from release 1.1 on; none is committed yet): `make layout-def` packs the final database as `layouts/seq_top_final.def.gz`, and `make restore-layout` reads the committed DEF back into `$(BUILD_DIR)/restored/released.odb` and fails unless the database writes the same DEF again; `make restore-layout-cases` (in CI) must pass the small layout in `tests/cases/layout_def` and fail on its two bad copies
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
 - Release: `make release` from a clean checkout whose `build/` is empty builds to GDS, then runs `make signoff`, `signoff run signoff/seq.toml --release`, the views and their readback, the ECO checks of each round, the clock report and the scan capture side by side, and writes `build/release/summary.txt` with the verdicts and the views' sizes. The lock check needs the lock reference beside the checkout and is not applicable without it. The build takes about 2 h 40 min and the release steps about 40 min on a machine with 15 cores (runs/28, runs/29)
