@@ -252,9 +252,9 @@ Run 31 had also built the commit in the development checkout and in a third clon
      - cfcfa18cd7611d12
      - 9baa0b6deee588f7
 
-The DEF is the same in all seven. The databases differ with the size of the process's environment and the length of its working folder, and not with the thread count: runs a and c, on 8 threads and with the repair on one, are equal, and n2 on 4 threads gave the database of run 31's development build. Runs a and b already differ in the database saved just before the repair, so the order is set in the tree builder or the balancing, before the hold repair that run 31 suspected. Between a and b, 258 bytes differ, in pairs of values that trade places, as when two entries of a list come in the other order. The DEF writes no such order. Run 31's text comparison, which lists each net's pins in database order, showed this as two pairs of hold buffers that stand in the other order on their nets.
+The DEF is the same in all seven. The databases differ with the size of the process's environment and the length of its working folder, and not with the thread count: runs a and c, on 8 threads and with the repair on one, are equal, and n2 on 4 threads gave the database of run 31's development build. Runs a and b already differ in the database saved just before the repair, so the order is set in the tree builder or the balancing, before the hold repair that run 31 suspected. Between a and b, 258 bytes differ, in pairs of values that trade places, as when two entries of a list come in the other order. The DEF writes no such order. Run 31's text comparison listed each net's pins in database order, so two pairs of hold buffers in the other order on their nets, as it reported, fit such a difference; run 31's databases are not kept to confirm it.
 
-This fits lists in OpenROAD that are ordered by memory address: with address randomization off, the heap's layout still follows the environment's strings and the folder's path, which the process copies at its start, so that a different environment or folder gives another address order. The tools' sources are not part of the flow, so this was not fixed in them, and cutting the environment to a fixed set of variables (n1, n2) did not remove the folder's part.
+This fits lists in OpenROAD that are ordered by memory address: with address randomization off, the heap's layout can still follow the sizes of the environment's strings and of the folder's path. That was not traced in the tool's code. The tools' sources are not part of the flow, so this was not fixed in them, and cutting the environment to a fixed set of variables (n1, n2) did not remove the folder's part.
 
 The global route was run again from n2's tree database, in n2's folder. It gave 0003b582ddc5aa4a, the database of run 31's development build and third clone, and its DEF equals that of run 32's global route (3bd797287a040ec1). So each stage repeats its database from an equal database, and the layout in DEF repeats through the global route from every one of these folders. Whether the detailed route repeats from a database with the other internal order was not run, for time and memory.
 
