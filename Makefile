@@ -39,7 +39,7 @@ FLOW_SDC := constraints/flow.sdc
 PLACE_INPUTS := $(COMMON) $(FLOW_SDC) flow/place.tcl flow/$(DESIGN)/regions.tcl flow/$(DESIGN)/repair.tcl flow/spares.tcl
 CTS_INPUTS := $(COMMON) $(FLOW_SDC) flow/cts.tcl flow/$(DESIGN)/clock.tcl flow/clock.tcl flow/scan_order.tcl
 ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/global_route.tcl flow/$(DESIGN)/repair.tcl
-DETAIL_ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/detail_route.tcl
+DETAIL_ROUTE_INPUTS := $(COMMON) $(FLOW_SDC) flow/detail_route.tcl flow/canonical.tcl
 ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/clock.tcl flow/eco_extract.tcl flow/eco.tcl flow/slew_split.tcl flow/eco_route.tcl flow/eco_route.sh flow/parasitics.tcl
 SLEW_ECO_INPUTS := $(COMMON) $(FLOW_SDC) flow/eco_extract.tcl flow/eco_slew.tcl flow/slew_split.tcl flow/eco_route.tcl flow/eco_route.sh flow/parasitics.tcl
 FINAL_INPUTS := $(COMMON) $(FLOW_SDC) flow/final.tcl flow/parasitics.tcl
@@ -97,9 +97,18 @@ cts: place
 # 14.
 ROUTE_THREADS ?= 14
 ROUTE_LAST_PASS ?= 19
+# The detailed route starts from the global route's DEF and route guides,
+# read into a new database (flow/canonical.tcl), since two builds whose
+# global routes had equal DEFs and guides routed differently from their
+# databases (runs/33). The stage fails when the new database lists an
+# instance, net or port otherwise than the global route's.
+CANON_PREFIX := $(BUILD_DIR)/5_1_global_route
+canonical_route_command = sh -c "env CANON_MODE=export CANON_SOURCE=$(BUILD_DIR)/5_1_global_route.odb CANON_PREFIX=$(CANON_PREFIX) $(OPENROAD) flow/canonical.tcl \
+  && env CANON_MODE=import CANON_PREFIX=$(CANON_PREFIX) CANON_TARGET=$(BUILD_DIR)/5_1_canonical.odb $(OPENROAD) flow/canonical.tcl \
+  && env NUM_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) $(NO_ASLR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl"
 route: cts
 	$(call run_stage,5_1_global_route,4_cts,$(ROUTE_INPUTS),5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl)
-	$(call run_stage,5_route,5_1_global_route,$(DETAIL_ROUTE_INPUTS),5_route.odb,env NUM_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) $(NO_ASLR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl,$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
+	$(call run_stage,5_route,5_1_global_route,$(DETAIL_ROUTE_INPUTS),5_route.odb,$(canonical_route_command),$(ROUTE_THREADS) $(ROUTE_LAST_PASS))
 
 # Timing ECO on the routed database: repairs read extracted parasitics, and
 # only the nets that they touch are routed again. A round is

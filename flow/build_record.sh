@@ -27,7 +27,7 @@ route_figures() {
 }
 
 status=0
-for stage in 1_synth 2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route 5_route 5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco 6_final; do
+for stage in 1_synth 2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route 5_1_canonical 5_route 5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco 6_final; do
   file=$build/$stage.odb
   [ "$stage" = 1_synth ] && file=$build/1_synth.v
   if [ ! -f "$file" ]; then

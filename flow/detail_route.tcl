@@ -1,5 +1,6 @@
 source flow/common.tcl
-load_stage 5_1_global_route
+# The global route read again from its DEF and guides (flow/canonical.tcl).
+load_stage 5_1_canonical
 set ::clock_tree_built 1
 read_constraints flow
 
