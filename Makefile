@@ -215,6 +215,13 @@ restore-layout:
 	cmp $(BUILD_DIR)/restored/released.def $(BUILD_DIR)/restored/again.def
 	@echo "restore-layout: $(BUILD_DIR)/restored/released.odb equals $(LAYOUT_DEF)"
 
+# The reading of the global route from its DEF and guides before the
+# detailed route (flow/canonical.tcl) must pass a small layout and fail on
+# its three bad copies (tests/canonical/cases.sh).
+.PHONY: canonical-cases
+canonical-cases:
+	tests/canonical/cases.sh
+
 # The restore must pass the small layout in tests/cases/layout_def/good.def.gz
 # and fail on its two bad copies there.
 .PHONY: restore-layout-cases

@@ -37,12 +37,13 @@ function_group() {
 
 # FLOW GROUP
 # Synthesis, floorplan and a quick global placement, the floorplan check on
-# that database and on its two bad copies, then the early sign-off of its
-# constraints and taps.
+# that database and on its two bad copies, the layout readback and DEF
+# reading cases, then the early sign-off of its constraints and taps.
 flow_group() {
   step flow make ci-flow NUM_THREADS="$threads"
   step bad-utilization make check-bad-utilization BUILD_DIR=build/seq/ci CHECK_STAGE=3_1_global_place NUM_THREADS="$threads"
   step layout-cases make restore-layout-cases BUILD_DIR=build/seq/ci NUM_THREADS="$threads"
+  step canonical-cases make canonical-cases BUILD_DIR=build/seq/ci
   step signoff-early signoff run signoff/seq.toml --early build/seq/ci/3_1_global_place.odb \
     --out build/signoff/ci-early
 }
@@ -53,7 +54,7 @@ flow_group &
 flow_pid=$!
 wait $function_pid $flow_pid
 
-for name in model xcheck eco-cases signoff-function flow bad-utilization layout-cases signoff-early; do
+for name in model xcheck eco-cases signoff-function flow bad-utilization layout-cases canonical-cases signoff-early; do
   if [ ! -f "$logs/$name.result" ]; then
     echo "FAIL  $name (no result)"
     failed=$((failed + 1))
