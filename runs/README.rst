@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on this machine with the committed scripts. Slack is setup at SS in ``func`` with 5% derates and 35 ps of uncertainty, ideal clocks and placement parasitics unless the record says otherwise. Hold is with an ideal clock until run 06. The DRC column gives the router's own count of violations, and the sign-off's deck results are in the records.
+Every run below was made with the committed scripts; runs 32 to 34 name their machine. Slack is setup at SS in ``func`` with 5% derates and 35 ps of uncertainty, ideal clocks and placement parasitics unless the record says otherwise. Hold is with an ideal clock until run 06. The DRC column gives the router's own count of violations, and the sign-off's deck results are in the records.
 
 .. list-table::
    :header-rows: 1

@@ -65,7 +65,7 @@ Release 1.1 keeps every figure of release 1.0 or betters it, except these: the m
 | hold for the tile | every hold repair keeps 9 ps of margin in place of 5 | +9.1 ps at FF at sign-off, against +4.1 ps; 1,108 hold cells against 918 |
 | spare cells | 112 groups of 15 on a 15.3 x 15.6 um grid, tied, unclocked, off the chains, FIRM and dont_touch (specification, Spare cells) | 1,680 spare cells, the same instances, places and connections at placement and in the final database |
 | pins for abutment | every signal pin placed from `flow/seq/pins.txt`, release 1.0's positions; the floorplan and the views' readback fail on any difference | the abstract's pin and supply tables equal release 1.0's |
-| a build that repeats | address randomization off for every OpenROAD run, the mirroring on one thread, `flow/build_record.sh` with database and DEF hashes, the released layout committed as a DEF (`layouts/seq_top_final.def.gz`, `make restore-layout`) | runs 31 and 32, from empty folders on two machines, gave the same databases from the tree stage to the detailed route; the databases still vary in internal order with the environment and the working folder at equal DEFs, and a third build from an empty folder routed from such a global route to another layout (31,762 first-pass violations against 32,120, 814,201 um against 814,221), so a rebuild is not certain to give the released layout, which is restored from the committed DEF (runs/32, runs/33); partly met |
+| a build that repeats | address randomization off for every OpenROAD run, the mirroring on one thread, `flow/build_record.sh` with database and DEF hashes, the detailed route started from the global route's DEF and route guides read into a new database (`flow/canonical.tcl`, from run 34), the released layout committed as a DEF (`layouts/seq_top_final.def.gz`, `make restore-layout`) | the databases still vary in internal order at equal DEFs up to the global route (four orders of the tree stage in four builds from empty folders), and a detailed route from another order gave another layout (runs/33); read from the global route's DEF and guides, run 34's database equalled runs/33's trial byte for byte and the detailed route took the trial's course pass for pass on another machine (32,401 first-pass violations to 0, 814,199 um, 1,036,716 vias); the ECO rounds after it were not built twice (runs/34); partly met |
 | region budget | stated in the specification: every region at most 67% at placement, each descriptor channel at most 95% of its tracks | 66.0% at most, channels 94.4% and 93.2%, 0 overflow, 0 routing violations (run 32) |
 | third timing ECO round | `make eco4`: the second round left -16.0 ps at SS on the line queue's write broadcast (run 32) | -1.0 ps at SS in the flow's reading on one endpoint |
 | flavor ECO | `make eco5`, the release's default (`ECO=5`): cells of paths under +10 ps at SS move to SL on the routed wires, with the constraints read after the extracted wires; `make eco-check ECO_CHECK_FLAVOR=1` fails on any rewired net | 147 cells, no wire changed, +11.2 ps at SS at sign-off |
