@@ -97,11 +97,12 @@ cts: place
 # 14.
 ROUTE_THREADS ?= 14
 ROUTE_LAST_PASS ?= 19
-# The detailed route starts from the global route's DEF and route guides,
-# read into a new database (flow/canonical.tcl), since two builds whose
-# global routes had equal DEFs and guides routed differently from their
-# databases (runs/33). The stage fails when the new database lists an
-# instance, net or port otherwise than the global route's.
+# The detailed route starts from the global route's DEF and a listing of its
+# route guides, read into a new database (flow/canonical.tcl), since two
+# builds whose global routes had equal DEFs and guides routed differently
+# from their databases (runs/33); from such a database the route repeated on
+# two machines (runs/34). The stage fails when the new database lists an
+# instance, net, guide count or port otherwise than the global route's.
 CANON_PREFIX := $(BUILD_DIR)/5_1_global_route
 canonical_route_command = sh -c "env CANON_MODE=export CANON_SOURCE=$(BUILD_DIR)/5_1_global_route.odb CANON_PREFIX=$(CANON_PREFIX) $(OPENROAD) flow/canonical.tcl \
   && env CANON_MODE=import CANON_PREFIX=$(CANON_PREFIX) CANON_TARGET=$(BUILD_DIR)/5_1_canonical.odb $(OPENROAD) flow/canonical.tcl \

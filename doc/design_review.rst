@@ -219,8 +219,8 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
      - The floorplan of run 31 placed all 696 pins from the map. The map's pin tables equal release 1.0's, and scratch maps with a missing row, a row for no port, an unreadable line and a pin moved by one database unit each stopped the floorplan (runs/30).
    * - C12
      - Builds of one commit gave three courses of the detailed route (runs 15, 25 and 27). Their databases differed from placement on.
-     - One build in four flipped one cell in the placement's mirroring (runs/30). Every OpenROAD run starts without address randomization, the mirroring runs on one thread, each build prints a hash of every stage's database (``flow/build_record.sh``), and the released layout is committed as a DEF (``make layout-def``, ``make restore-layout``). Since run 34 the detailed route starts from the global route's DEF and route guides read into a new database, with what the DEF does not carry set again from a listing that the stage compares line for line (``flow/canonical.tcl``, ``make canonical-cases``).
-     - Partly met. The two builds of release 1.1 from empty folders, on two machines, gave the same databases byte for byte from the tree stage to the detailed route (32,120, 5,823, 4,416, 184, 8 and 0 violations, 814,221 um, 1,036,186 vias in both), and their placements differ in the database only (runs/31, runs/32). The tree stage's database still follows the size of the process's environment and the length of its working folder: seven runs from one placement gave five databases with one DEF, and a global route from another of them gave the same DEF as the release's. The order that varies is inside OpenROAD and was not fixed there. A third build from an empty folder gave run 31's tree and global route databases, whose DEFs equal the release's, and its detailed route took another course (31,762 first-pass violations against 32,120) to another layout, so the order decides the routed layout. The released layout is committed as a DEF and restored from it (runs/32, runs/33). In run 34 the tree stage gave a fourth database order, while its global route wrote the same DEF and guides as every earlier build. Read from them, the detailed route stage's database equals byte for byte the one that a scratch reading of two other builds' global routes gave in runs/33 (5d5baf39a4d51887), and the detailed route took that trial's course pass for pass on another machine (32,401, 5,700, 4,370, 92, 13, 7, 7 and 0 violations, 814,199 um, 1,036,716 vias). So the detailed route now repeats from the global route's DEF and guides. The stages before it still vary in internal order at equal DEFs, and the ECO rounds start from the routed database; whether an ECO round repeats from an equal routed database in another folder was not run (runs/34).
+     - One build in four flipped one cell in the placement's mirroring (runs/30). Every OpenROAD run starts without address randomization, the mirroring runs on one thread, each build prints a hash of every stage's database (``flow/build_record.sh``), and the released layout is committed as a DEF (``make layout-def``, ``make restore-layout``). After release 1.1 the detailed route starts from the global route's DEF and a listing of its route guides read into a new database, with what the DEF does not carry set again from a listing that the stage compares line for line (``flow/canonical.tcl``, ``make canonical-cases``).
+     - Partly met. The two builds of release 1.1 from empty folders, on two machines, gave the same databases byte for byte from the tree stage to the detailed route (32,120, 5,823, 4,416, 184, 8 and 0 violations, 814,221 um, 1,036,186 vias in both), and their placements differ in the database only (runs/31, runs/32). The tree stage's database still follows the size of the process's environment and the length of its working folder: seven runs from one placement gave five databases with one DEF, and a global route from another of them gave the same DEF as the release's. The order that varies is inside OpenROAD and was not fixed there. A third build from an empty folder gave run 31's tree and global route databases, whose DEFs equal the release's, and its detailed route took another course (31,762 first-pass violations against 32,120) to another layout, so the order decides the routed layout. The released layout is committed as a DEF and restored from it (runs/32, runs/33). In run 34 the tree stage gave a fourth database order, while its global route wrote the same DEF and guides as every earlier build. Read from them, the detailed route stage's database equals byte for byte the one that a scratch reading of two other builds' global routes gave in runs/33 (5d5baf39a4d51887), and the detailed route took that trial's course pass for pass on another machine (32,401, 5,700, 4,370, 92, 13, 7, 7 and 0 violations, 814,199 um, 1,036,716 vias). So the detailed route now repeats from the global route's DEF and guides. The stages before it still vary in internal order at equal DEFs, and the ECO rounds start from the routed database; whether an ECO round repeats from an equal routed database in another folder was not run. The guide reading of run 34 dropped the guides' via layers and pin flags; it was corrected after the run and has not been built (runs/34).
    * - C13
      - A late functional fix needs new cells, which a metal-only change cannot place.
      - 112 groups of 15 spare cells on a 15.3 x 15.6 um grid, tied, unclocked, off the chains, held FIRM and dont_touch (specification, Spare cells).
@@ -229,3 +229,7 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
      - Each timing ECO round routes its changed nets again, and the router moves wires around them that the round did not time. Run 32's second round left -16.0 ps at SS after +7.4 ps on its estimate, and its third round -1.0 ps after +10.2 ps (runs/32).
      - A flavor ECO after the third round moves the cells of the paths under +10 ps at SS to their SL flavor, which shares footprint and pins, so no wire changes and the extracted parasitics stay valid; ``make eco-check ECO_CHECK_FLAVOR=1`` fails on any rewired net. It reads the constraints after the extracted wires, so that the ports' reference register is chosen on them as in sign-off.
      - Met in release 1.1: 147 cells swapped, no net rewired, setup +11.2 ps at SS at sign-off. A first attempt that read the constraints before the wires swapped 88 cells and signed off at +7.3 ps on port paths that the flow had read at +11.2 ps or better (runs/33).
+   * - C15
+     - Run 34's third timing ECO round stopped in ``repair_design`` with RSZ-0074: the resizer found the global route of ``_052573_`` to reach one of its eight loads, after the setup repair had swapped pins and resized cells. Runs 31 to 33 took the three rounds through on other layouts.
+     - None yet. With the pin swaps off the round stopped earlier on another net, and with the global route's own guides put back on every unchanged net it stopped on the same net (runs/34).
+     - Open: the flow at the current commit has not built to GDS.

@@ -9,18 +9,24 @@
 # script is that reading, in two sessions:
 #
 #   CANON_MODE export: read CANON_SOURCE (a database), write CANON_PREFIX.def,
-#     CANON_PREFIX.guide (when CANON_GUIDES is 1) and CANON_PREFIX.keep.txt, a
-#     listing of what the DEF does not carry (block properties, FIRM and
-#     LOCKED placement, dont_touch) and of every instance, net and port.
-#   CANON_MODE import: read the kit's LEFs, the DEF and the guides into a new
-#     database, set again what the listing names, list the new database the
-#     same way and fail on any line that differs; then write CANON_TARGET.
+#     and, when CANON_GUIDES is 1, CANON_PREFIX.guides.txt, every route guide
+#     with its layer, via layer, congestion and pin and jumper flags, which
+#     the guide file of write_guides does not carry; then
+#     CANON_PREFIX.keep.txt, a listing of what the DEF does not carry (block
+#     properties, FIRM and LOCKED placement, dont_touch) and of every
+#     instance, net and port.
+#   CANON_MODE import: read the kit's LEFs and the DEF into a new database,
+#     make the guides from their listing in its order, set again what the
+#     listing names, list the new database the same way and fail on any line
+#     that differs; then write CANON_TARGET.
 #
 # The listing holds for each instance its master, location, orientation,
-# placement status, dont_touch, source and group; for each net its use, wire type,
-# dont_touch, special flag, non-default rule and pin counts; for each port
-# its net, direction, use and placement; and the counts of regions, groups,
-# blockages, obstructions, rows and non-default rules.
+# placement status, dont_touch, source and group; for each net its use, wire
+# type, dont_touch, special flag, non-default rule, pin counts, and the
+# counts of its guides, of its via guides and of those that reach a pin or
+# are jumpers; for each port its net, direction, use and placement; and the
+# counts of regions, groups, blockages, obstructions, rows and non-default
+# rules.
 source flow/common.tcl
 
 set mode $::env(CANON_MODE)
@@ -47,9 +53,21 @@ proc listing {block} {
   }
   foreach net [$block getNets] {
     set ndr [$net getNonDefaultRule]
+    set guides [$net getGuides]
+    set to_term 0
+    set jumpers 0
+    set vias 0
+    foreach guide $guides {
+      incr to_term [$guide isConnectedToTerm]
+      incr jumpers [$guide isJumper]
+      set via [$guide getViaLayer]
+      if {$via ne "NULL" && $via ne [$guide getLayer]} {
+        incr vias
+      }
+    }
     lappend lines [list net [$net getName] [$net getSigType] [$net getWireType] [$net isDoNotTouch] \
       [$net isSpecial] [expr {$ndr eq "NULL" ? "-" : [$ndr getName]}] \
-      [llength [$net getITerms]] [llength [$net getBTerms]]]
+      [llength [$net getITerms]] [llength [$net getBTerms]] [llength $guides] $vias $to_term $jumpers]
   }
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -83,7 +101,22 @@ if {$mode eq "export"} {
   set block [ord::get_db_block]
   write_def $prefix.def
   if {$guides} {
-    write_guides $prefix.guide
+    # Each guide with its layer, its via layer, its congestion and its pin
+    # and jumper flags, net by net in the database's order. The guide file
+    # of write_guides holds the layer and the box only, and guides read from
+    # it have no via layers and no flags: the ECO rounds' repairs then build
+    # no tree from a net's guides (RSZ-0074, runs/34).
+    set handle [open $prefix.guides.txt w]
+    foreach net [$block getNets] {
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set via [$guide getViaLayer]
+        puts $handle [list [$net getName] [[$guide getLayer] getName] \
+          [expr {$via eq "NULL" ? "-" : [$via getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      }
+    }
+    close $handle
   }
   set lines [listing $block]
   write_lines $prefix.keep.txt $lines
@@ -93,13 +126,32 @@ if {$mode eq "export"} {
     read_lef $lef
   }
   read_def $prefix.def
-  if {$guides} {
-    read_guides $prefix.guide
-  }
   set block [ord::get_db_block]
-  # The hash of the database as read, before anything is set again, is the
-  # figure to compare with another build's (flow/build_record.sh lists the
-  # written database's).
+  if {$guides} {
+    set tech [[ord::get_db] getTech]
+    set handle [open $prefix.guides.txt]
+    set count 0
+    while {[gets $handle line] >= 0} {
+      lassign $line name layer via x1 y1 x2 y2 congested to_term jumper
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 99 "Canonical import: net $name of the guides is not in the DEF."
+      }
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
+        [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}] [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+      incr count
+    }
+    close $handle
+    if {$count == 0} {
+      utl::error FLW 100 "Canonical import: $prefix.guides.txt holds no guide."
+    }
+    utl::info FLW 101 "Canonical import: $count guides made from $prefix.guides.txt."
+  }
+  # The hash of the database as read, guides included, before anything else
+  # is set again, is the figure to compare with another build's
+  # (flow/build_record.sh lists the written database's).
   write_db $prefix.read.odb
   utl::info FLW 98 "Canonical import: database as read from DEF and guides, sha256\
     [string range [lindex [exec sha256sum $prefix.read.odb] 0] 0 15]."

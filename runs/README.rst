@@ -352,4 +352,14 @@ Every run below was made with the committed scripts; runs 32 to 34 name their ma
      - DRC, LVS and routing clean
      - 13,652
 
+   * - 34-release-1.1-rebuild
+     - 10fcb01
+     - release 1.1 rebuilt in one ``make release`` from an empty folder at 188db03, detailed route from the global route's DEF and guides: the detailed route took runs/33's trial course pass for pass on another machine; the third timing round stopped on RSZ-0074 (cause not found), so no release step ran
+     - +2.6 (flow, extracted, before the third round)
+     - 0
+     - +22.4 / +8.4 (flow, before the third round)
+     - 0
+     - 0 after detailed route and after each of the first two rounds
+     - n/a
+
 The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 33's final database, which is release 1.1's. Release 1.0's are in the history at its tag.

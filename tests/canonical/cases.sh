@@ -2,10 +2,11 @@
 # Cases of flow/canonical.tcl, the reading of a stage's database again from
 # its DEF and route guides. The small layout of tests/cases/canonical is made
 # into a database with route guides by tests/canonical/mark.tcl, exported,
-# and imported: that must pass. Three bad copies must fail: the exported DEF
+# and imported: that must pass. Five bad copies must fail: the exported DEF
 # with one instance turned, the exported DEF without the clock leaf's
-# non-default rule (both must stop on the listing's comparison, FLW-0095),
-# and the export without its guides.
+# non-default rule, the guide listing without its pin flags, the guide
+# listing without its via layers (these four must stop on the listing's
+# comparison, FLW-0095), and the export without its guide listing.
 set -u
 cd "$(dirname "$0")/../.."
 : "${BUILD_DIR:?}"
@@ -36,16 +37,19 @@ else
   tail -n 5 "$dir/good.log"; echo "canonical-cases: FAIL, the good copy did not import"; status=1
 fi
 
-for name in turned no_ndr no_guides; do
+for name in turned no_ndr no_flags no_vias no_guides; do
   cp "$dir/good.keep.txt" "$dir/$name.keep.txt"
-  cp "$dir/good.guide" "$dir/$name.guide"
+  cp "$dir/good.guides.txt" "$dir/$name.guides.txt"
   cp "$dir/good.def" "$dir/$name.def"
 done
 sed -i 's/^\(    - driver BUFx2_ASAP7_75t_R + PLACED ( 5940 2700 )\) N ;/\1 FS ;/' "$dir/turned.def"
 sed -i 's/ + NONDEFAULTRULE NDR_2W_2S//' "$dir/no_ndr.def"
-rm "$dir/no_guides.guide"
-for name in turned no_ndr; do
-  if cmp -s "$dir/$name.def" "$dir/good.def"; then
+# Guide lines: net layer via_layer x1 y1 x2 y2 congested to_term jumper.
+awk '{ $9 = 0; print }' "$dir/good.guides.txt" > "$dir/no_flags.guides.txt"
+awk '{ $3 = $2; print }' "$dir/good.guides.txt" > "$dir/no_vias.guides.txt"
+rm "$dir/no_guides.guides.txt"
+for name in turned no_ndr no_flags no_vias; do
+  if cmp -s "$dir/$name.def" "$dir/good.def" && cmp -s "$dir/$name.guides.txt" "$dir/good.guides.txt"; then
     echo "canonical-cases: FAIL, the $name copy was not made"; status=1; continue
   fi
   if import "$name"; then
@@ -57,9 +61,9 @@ for name in turned no_ndr; do
   fi
 done
 if import no_guides; then
-  echo "canonical-cases: FAIL, the copy without guides imported"; status=1
+  echo "canonical-cases: FAIL, the copy without its guide listing imported"; status=1
 else
-  echo "canonical-cases: copy without guides failed, as it must"
+  echo "canonical-cases: copy without its guide listing failed, as it must"
 fi
 [ "$status" -eq 0 ] && echo "canonical-cases: PASS"
 exit $status

@@ -12,6 +12,8 @@ The layout above and the floorplan by unit (`runs/floorplan.png`) are of release
 
 **Release 1.1** is signed off. Its database was built from an empty folder in run 32 (runs/32-release-1.1.rst), through three timing ECO rounds, and finished and released in run 33 (runs/33-release-1.1.rst) at commit 98773ac, where a flavor ECO on the routed database moved 147 cells to their SL flavor and changed no wire. `make release` there gave `SIGNOFF PASS seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars, and `make signoff` passed with every own check (exit status 0). The views, their readback, the four ECO checks, the clock report and the scan capture passed on the same database. The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both). The bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`): pins from the committed pin map, spare cells after global placement, a tree balanced to a 25 ps window with the scan chains walked leaf by leaf, three timing ECO rounds on the routed database, each starting with a trim of the routed tree's leaves and ending with a slew split, and the flavor ECO (runs/15, runs/17, runs/19, runs/28, runs/32, runs/33). The block is flat, so its timing is flat by construction. Open items are listed in runs/33-release-1.1.rst and in the integration notes.
 
+**After release 1.1.** The flow now starts the detailed route from the global route's DEF and a listing of its route guides (`flow/canonical.tcl`), so that the routed layout no longer follows the database's internal order. Run 34 rebuilt release 1.1 with it in one `make release` from an empty folder (runs/34-release-1.1-rebuild.rst): the detailed route repeated the trial of runs/33 pass for pass on another machine, but the third timing ECO round stopped in `repair_design` with RSZ-0074 (a net's tree not built from its global route), whose cause was not found, and no release step ran. The guide reading was corrected afterwards (it had dropped the guides' via layers and pin flags, which was tested and is not the cause of the stop) and has not been built. So the flow at the current commit has not built to GDS; release 1.1 is the tagged build of runs 32 and 33, and `make release` from an empty folder at the release commit is still open.
+
 | target | required | measured (run 33 unless named) | run |
 |---|---|---|---|
 | bundles per cycle, sustained loop nest | 1.0 | 1.0 | signoff bench, `+test=workload` |
@@ -65,7 +67,7 @@ Release 1.1 keeps every figure of release 1.0 or betters it, except these: the m
 | hold for the tile | every hold repair keeps 9 ps of margin in place of 5 | +9.1 ps at FF at sign-off, against +4.1 ps; 1,108 hold cells against 918 |
 | spare cells | 112 groups of 15 on a 15.3 x 15.6 um grid, tied, unclocked, off the chains, FIRM and dont_touch (specification, Spare cells) | 1,680 spare cells, the same instances, places and connections at placement and in the final database |
 | pins for abutment | every signal pin placed from `flow/seq/pins.txt`, release 1.0's positions; the floorplan and the views' readback fail on any difference | the abstract's pin and supply tables equal release 1.0's |
-| a build that repeats | address randomization off for every OpenROAD run, the mirroring on one thread, `flow/build_record.sh` with database and DEF hashes, the detailed route started from the global route's DEF and route guides read into a new database (`flow/canonical.tcl`, from run 34), the released layout committed as a DEF (`layouts/seq_top_final.def.gz`, `make restore-layout`) | the databases still vary in internal order at equal DEFs up to the global route (four orders of the tree stage in four builds from empty folders), and a detailed route from another order gave another layout (runs/33); read from the global route's DEF and guides, run 34's database equalled runs/33's trial byte for byte and the detailed route took the trial's course pass for pass on another machine (32,401 first-pass violations to 0, 814,199 um, 1,036,716 vias); the ECO rounds after it were not built twice (runs/34); partly met |
+| a build that repeats | address randomization off for every OpenROAD run, the mirroring on one thread, `flow/build_record.sh` with database and DEF hashes, the released layout committed as a DEF (`layouts/seq_top_final.def.gz`, `make restore-layout`); after release 1.1 the detailed route starts from the global route's DEF and a listing of its guides (`flow/canonical.tcl`) | release 1.1: a rebuild is not certain to give the released layout, which is restored from the committed DEF (runs/32, runs/33). After it: in run 34 the tree stage gave a fourth database order at an equal DEF, and the detailed route from the global route's DEF and guides took runs/33's trial course pass for pass on another machine (32,401 first-pass violations to 0, 814,199 um, 1,036,716 vias); the corrected guide reading and the ECO rounds after it are not shown to repeat (runs/34); partly met |
 | region budget | stated in the specification: every region at most 67% at placement, each descriptor channel at most 95% of its tracks | 66.0% at most, channels 94.4% and 93.2%, 0 overflow, 0 routing violations (run 32) |
 | third timing ECO round | `make eco4`: the second round left -16.0 ps at SS on the line queue's write broadcast (run 32) | -1.0 ps at SS in the flow's reading on one endpoint |
 | flavor ECO | `make eco5`, the release's default (`ECO=5`): cells of paths under +10 ps at SS move to SL on the routed wires, with the constraints read after the extracted wires; `make eco-check ECO_CHECK_FLAVOR=1` fails on any rewired net | 147 cells, no wire changed, +11.2 ps at SS at sign-off |
@@ -111,7 +113,7 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 
 - Test command (what CI runs): `make ci`
 - Flow: `make gds` (the final stage takes the flavor ECO's database, made on the third timing ECO round's routed database, each timing round ending with the slew split of `flow/slew_split.tcl`; `ECO=4` takes the third round's, `ECO=2` the second round's, `ECO=3` the separate slew round's, `ECO=1` the first round's and `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco`, `make eco2`, `make eco3`, `make eco4` and `make eco5` for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and for each mode at SS, TT and FF a late Liberty model for `read_liberty -max` and an early one for `-min`), `make views-check` to read them back against the final database. Every OpenROAD run starts with address randomization off, and `flow/build_record.sh [BUILD_DIR]` prints each stage's database hash with its slacks and route figures, to compare two builds stage by stage
-- Released layout (from release 1.1 on): `make layout-def` packs the final database as `layouts/seq_top_final.def.gz`, and `make restore-layout` reads the committed DEF back into `$(BUILD_DIR)/restored/released.odb` and fails unless the database writes the same DEF again; `make restore-layout-cases` (in CI) must pass the small layout in `tests/cases/layout_def` and fail on its two bad copies
+- Released layout (from release 1.1 on): `make layout-def` packs the final database as `layouts/seq_top_final.def.gz`, and `make restore-layout` reads the committed DEF back into `$(BUILD_DIR)/restored/released.odb` and fails unless the database writes the same DEF again; `make restore-layout-cases` (in CI) must pass the small layout in `tests/cases/layout_def` and fail on its two bad copies; `make canonical-cases` (in CI) must pass the reading of a small layout from its DEF and guide listing (`tests/cases/canonical`) and fail on its five bad copies
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
 - Release: `make release` from a clean checkout whose `build/` is empty builds to GDS, then runs `make signoff`, `signoff run signoff/seq.toml --release`, the views and their readback, the ECO checks of each round, the spare check, the clock report and the scan capture side by side, and writes `build/release/summary.txt` with the verdicts and the views' sizes. The lock check needs the lock reference beside the checkout and is not applicable without it. The build takes about 3 h 45 min and the release steps about 35 min on a machine with 15 cores (runs/32, runs/33)
 - Own checks (each fails on a bad input kept in `tests/cases/`): `make check CHECK_STAGE=6_final` (floorplan, with the starting utilization that global placement stored in the database; `make check-bad-utilization` must fail it on two bad copies), `make scan-check` (shift through every chain), `make scan-capture` (load, capture and unload on the final netlist, about 40 minutes), `make vt-check` (SLVT share), `make xcheck` (no unknown control output after reset), `make gate-check` (idle address units have their clocks gated), `make equiv-lineq` (line queue against 58ca900), `make eco-check` (an ECO round changed no cell outside its list, and the nets that it re-wired, counted; the first round by default, `ECO_CHECK_SOURCE=5_3_eco ECO_CHECK_STAGE=5_4_eco` for the second, `ECO_CHECK_SOURCE=5_4_eco ECO_CHECK_STAGE=5_5_eco` for the slew round, `ECO_CHECK_SOURCE=5_4_eco ECO_CHECK_STAGE=5_6_eco` for the third, and `ECO_CHECK_SOURCE=5_6_eco ECO_CHECK_STAGE=5_7_eco ECO_CHECK_FLAVOR=1` for the flavor ECO, which must change no net's pins or wires and no cell but in flavor), `make spares-check CHECK_STAGE=6_final` (the spare cells of a stage the same as at placement in name, master, place, status and connections), `make clock-report CHECK_STAGE=6_final` (clock arrival at every register clock pin on the extracted parasitics, SS, TT and FF each in a session of its own, with the hold and delay cells counted), `make floorplan-image STAGE=...` (floorplan picture by unit), `make route-markers MARKER_STAGE=... MARKER_REPORT=...` (a router report's markers by region, layer and type)
