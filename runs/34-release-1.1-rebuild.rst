@@ -54,7 +54,7 @@ In run 34 the export listed 189,735 lines, and the import found all of them equa
      - from the global route's database: 31,762, 5,555, 4,215, 117, 3 and 0; 814,201 um, 1,036,409 vias. From the database read from DEF and guides (trial, runs/33): 32,401, 5,700, 4,370, 92, 13, 7, 7 and 0; 814,199 um, 1,036,716 vias
      - 32,401, 5,700, 4,370, 92, 13, 7, 7 and 0; 814,199 um, 1,036,716 vias; 2fe3e6a1954951e5; 5,041 s
 
-The tree stage gave a fourth database order (982580a3d720c77c) at the same DEF-level result: its global route wrote the DEF and guides of every earlier build, and the import read them into the same database as the trial of runs/33, byte for byte. From that database the detailed route took the trial's course pass for pass, on another machine, in another folder and session, and ended with the same wire length and via count. The trial's routed database was not kept, so the two routed databases were not compared by hash.
+The tree stage gave a fourth database order (982580a3d720c77c) at the same DEF-level result: its global route wrote the DEF and guides of every earlier build, and the import read them into the same database as the trial of runs/33, byte for byte. From that database the detailed route took the trial's course pass for pass, on another machine, in another folder and process, and ended with the same wire length and via count. The trial's routed database was not kept, so the two routed databases were not compared by hash.
 
 Timing ECO rounds
 -----------------
