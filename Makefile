@@ -114,7 +114,7 @@ route: cts
 # Timing ECO on the routed database: repairs read extracted parasitics, and
 # only the nets that they touch are routed again. A round is
 # $(call eco_command,source,stage,seed list of pins without access).
-eco_command = sh -c "env ECO_SOURCE=$(1) ECO_STAGE=$(2) $(OPENROAD) flow/eco_extract.tcl \
+eco_command = sh -c "env ECO_SOURCE=$(1) ECO_STAGE=$(2) ECO_ROUTES=1 $(OPENROAD) flow/eco_extract.tcl \
   && env ECO_SOURCE=$(1) ECO_STAGE=$(2) NUM_THREADS=$(ROUTE_THREADS) $(NO_ASLR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl \
   && env ECO_STAGE=$(2) ECO_ACCESS_SEED=$(3) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) flow/eco_route.sh"
 eco: route

@@ -104,8 +104,9 @@ if {$mode eq "export"} {
     # Each guide with its layer, its via layer, its congestion and its pin
     # and jumper flags, net by net in the database's order. The guide file
     # of write_guides holds the layer and the box only, and guides read from
-    # it have no via layers and no flags: the ECO rounds' repairs then build
-    # no tree from a net's guides (RSZ-0074, runs/34).
+    # it have no via layers and no flags, so the database that the detailed
+    # route and the ECO rounds start from would not hold the guides that the
+    # global route wrote (runs/34).
     set handle [open $prefix.guides.txt w]
     foreach net [$block getNets] {
       foreach guide [$net getGuides] {

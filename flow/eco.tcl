@@ -80,6 +80,49 @@ trim_clock_skew 30 45 4 {
 }
 report_clock_arrivals $eco_stage.trimmed
 
+# GLOBAL ROUTES FOR THE REPAIRS
+# On a routed block repair_timing sets the parasitics source to the detailed
+# routing, and from then on the resizer builds the tree of each net that it
+# rebuffers from the global router's route of that net, in repair_design too.
+# A new session's global router holds the routes of the nets that it routes
+# itself and no other, so such a tree held only the loads in the driver's
+# own routing cell: a net with none was left as it was (RSZ-0075), and a net
+# with some stopped the round (RSZ-0074, one load of eight in run 34's third
+# round). Routes read back from the guides (grt::have_routes) stopped it as
+# well, on a net whose 5 loads of 28 lay off its guides' route, since after
+# the detailed route the pins' grid places follow their access points; and
+# the global router routes no net that has wires (runs/35). The routes are
+# therefore those of a global route of the block without its wires, made in
+# the extraction session (flow/eco_extract.tcl). Reading them fails on a net
+# whose segments are not connected or miss a pin (GRT-0262, GRT-0263).
+#
+# At the end of the round the global router writes the guides of every net
+# that it holds a route for, so the guides of each net that keeps its wires
+# are listed here and put back afterwards: its guides stay those of the
+# route that its wires follow.
+proc guide_table {block} {
+  set table [dict create]
+  foreach net [$block getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides] > 0} {
+      dict set table [$net getName] $guides
+    }
+  }
+  return $table
+}
+set guides_before [guide_table $block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
+grt::read_segments $build_dir/$eco_source.segments
+
 # The cells that were placed before the ECO keep their place; only new and
 # resized cells are legalized around them.
 global_route -start_incremental
@@ -169,8 +212,37 @@ dict for {name pins} [net_pins] {
     incr rerouted
   }
 }
-utl::info FLW 20 "ECO: [dict size $changed_insts] cells added, resized or moved, [dict size $flavor_only] of them only in flavor; $rerouted nets to route again."
+# The resizer takes the wires off the nets that it changes on a routed
+# block, so the nets to route are counted as the route stage counts them.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unrouted
+  }
+}
+utl::info FLW 20 "ECO: [dict size $changed_insts] cells added, resized or moved, [dict size $flavor_only] of them only in flavor; $rerouted nets lose their wires here; $unrouted signal nets without wires to route."
 global_route -end_incremental -congestion_report_file $report_dir/$eco_stage.congestion.rpt
+
+# The guides of every net that keeps its wires are put back as they were.
+set guides_restored 0
+dict for {name guides} $guides_before {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach line $guides {
+    lassign $line layer via x1 y1 x2 y2 congested to_term jumper
+    set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+  incr guides_restored
+}
+utl::info FLW 102 "ECO: guides of $guides_restored nets with their wires put back as they were."
 
 # The changed cells, for the record, and the repaired and legalized
 # database, from which flow/eco_route.sh routes.
