@@ -8,6 +8,15 @@ rename_instance_nets
 # Every row gap gets a filler cell. Decap cells are left out, since added
 # after routing they can break spacing to the wires.
 filler_placement [lmap flavor $vt_flavors { string cat FILLER*_ASAP7_75t_$flavor }]
+# The database that the detailed route reads from DEF and guides
+# (flow/canonical.tcl) carries no global connection rules, since the DEF has
+# none, so global_connect then left the fillers and every cell that the ECO
+# rounds added without supplies: 698,366 supply pins in run 35. The rules of
+# flow/seq/pdn.tcl are set again here where the database has none.
+if {[llength [[ord::get_db_block] getGlobalConnects]] == 0} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+}
 global_connect
 check_placement -verbose
 check_supplies 1
