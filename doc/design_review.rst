@@ -231,5 +231,9 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
      - Met in release 1.1: 147 cells swapped, no net rewired, setup +11.2 ps at SS at sign-off. A first attempt that read the constraints before the wires swapped 88 cells and signed off at +7.3 ps on port paths that the flow had read at +11.2 ps or better (runs/33).
    * - C15
      - Run 34's third timing ECO round stopped in ``repair_design`` with RSZ-0074: the resizer found the global route of ``_052573_`` to reach one of its eight loads, after the setup repair had swapped pins and resized cells. Runs 31 to 33 took the three rounds through on other layouts.
-     - None yet. With the pin swaps off the round stopped earlier on another net, and with the global route's own guides put back on every unchanged net it stopped on the same net (runs/34).
-     - Open: the flow at the current commit has not built to GDS.
+     - Cause found in runs/35. On a routed block ``repair_timing`` sets the parasitics source to the detailed routing, and the resizer then builds the tree of each net that it rebuffers from the global router's route of that net. The round's router held routes only for the nets that it had routed itself, so the tree of an unchanged net held only the loads in the driver's own routing cell. Routes read from the guides missed pins that the router places by their access points after the detailed route, and the router routes no net that has wires. Each timing round's extraction session now routes the block globally without its wires and writes the routes as segments, which the repair session reads with the router's connection and pin checks, and the guides of every net that keeps its wires are put back after the round.
+     - Met for the stop. In run 35, one ``make release`` from an empty folder at 6f039ea, the three timing rounds ran through with no RSZ-0074 or RSZ-0075. Run 34's third round, run again with the fix on its second-round database, routed clean, and its repair session gave the same database byte for byte in another folder (runs/35).
+   * - C16
+     - The database read from DEF and guides before the detailed route had no global connection rules, since the DEF carries none, and the stage's listing did not cover them. Every later ``global_connect`` did nothing, so the cells that the ECO rounds added and the fillers had no supplies, and run 35's final stage stopped with 698,366 unconnected supply pins (FLW-0013).
+     - The final stage sets the two rules of ``flow/seq/pdn.tcl`` again where the database has none (commit 036d56d).
+     - Met at the final stage: run 35's final stage passed its supply check at 036d56d (runs/35). Open before it: the ECO rounds' databases hold their new cells without supply connections until the final stage, the import does not set the rules again, and a database restored from the committed layout DEF (``make restore-layout``) has none either, so a metal-only ECO on it must set them before ``global_connect``.

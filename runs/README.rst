@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with the committed scripts; runs 32 to 34 name their machine. Slack is setup at SS in ``func`` with 5% derates and 35 ps of uncertainty, ideal clocks and placement parasitics unless the record says otherwise. Hold is with an ideal clock until run 06. The DRC column gives the router's own count of violations, and the sign-off's deck results are in the records.
+Every run below was made with the committed scripts; runs 32 to 35 name their machine. Slack is setup at SS in ``func`` with 5% derates and 35 ps of uncertainty, ideal clocks and placement parasitics unless the record says otherwise. Hold is with an ideal clock until run 06. The DRC column gives the router's own count of violations, and the sign-off's deck results are in the records.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +360,15 @@ Every run below was made with the committed scripts; runs 32 to 34 name their ma
      - +22.4 / +8.4 (flow, before the third round)
      - 0
      - 0 after detailed route and after each of the first two rounds
+     - n/a
+   * - 35-eco-trees
+     - 10fcb01
+     - cause of RSZ-0074 found (the round's global router held no route for unchanged nets) and fixed at 6f039ea; run 34's third round then routed clean and its repairs repeated byte for byte; ``make release`` from an empty folder at 6f039ea: detailed route equal to run 34's in DEF, three timing rounds and the flavor ECO through, final stage stopped on unconnected supply pins (FLW-0013); with 036d56d the same folder finished the build and the release steps: every release step passed (``SIGNOFF PASS seq: 28 passed``, lock not applicable), setup +7.1 ps at SS at sign-off; two ``make release`` runs at two commits, so not a release
+     - +7.3 (flow, final stage)
+     - 0
+     - +22.5 / +9.1 (flow, final stage)
+     - 0
+     - 0 after detailed route and after each timing round
      - n/a
 
 The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 33's final database, which is release 1.1's. Release 1.0's are in the history at its tag.

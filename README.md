@@ -12,7 +12,7 @@ The layout above and the floorplan by unit (`runs/floorplan.png`) are of release
 
 **Release 1.1** is signed off. Its database was built from an empty folder in run 32 (runs/32-release-1.1.rst), through three timing ECO rounds, and finished and released in run 33 (runs/33-release-1.1.rst) at commit 98773ac, where a flavor ECO on the routed database moved 147 cells to their SL flavor and changed no wire. `make release` there gave `SIGNOFF PASS seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars, and `make signoff` passed with every own check (exit status 0). The views, their readback, the four ECO checks, the clock report and the scan capture passed on the same database. The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both). The bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`): pins from the committed pin map, spare cells after global placement, a tree balanced to a 25 ps window with the scan chains walked leaf by leaf, three timing ECO rounds on the routed database, each starting with a trim of the routed tree's leaves and ending with a slew split, and the flavor ECO (runs/15, runs/17, runs/19, runs/28, runs/32, runs/33). The block is flat, so its timing is flat by construction. Open items are listed in runs/33-release-1.1.rst and in the integration notes.
 
-**After release 1.1.** The flow now starts the detailed route from the global route's DEF and a listing of its route guides (`flow/canonical.tcl`), so that the routed layout no longer follows the database's internal order. Run 34 rebuilt release 1.1 with it in one `make release` from an empty folder (runs/34-release-1.1-rebuild.rst): the detailed route repeated the trial of runs/33 pass for pass on another machine, but the third timing ECO round stopped in `repair_design` with RSZ-0074 (a net's tree not built from its global route), whose cause was not found, and no release step ran. The guide reading was corrected afterwards (it had dropped the guides' via layers and pin flags, which was tested and is not the cause of the stop) and has not been built. So the flow at the current commit has not built to GDS; release 1.1 is the tagged build of runs 32 and 33, and `make release` from an empty folder at the release commit is still open.
+**After release 1.1.** The flow now starts the detailed route from the global route's DEF and a listing of its route guides (`flow/canonical.tcl`), so that the routed layout no longer follows the database's internal order. Run 34 rebuilt release 1.1 with it from an empty folder, and its third timing ECO round stopped in `repair_design` with RSZ-0074 (runs/34-release-1.1-rebuild.rst). The cause was found in runs/35-eco-trees.rst: on a routed block the resizer builds the tree of each net that it rebuffers from the global router's route of that net, and the round's router held no route for a net that the round had not changed. Each timing round now routes the block globally without its wires in its extraction session and gives those routes to the repairs. On run 34's second-round database the third round then ran through and routed clean, and its repairs gave the same database byte for byte in two folders. Run 35, one `make release` of that commit (6f039ea) from an empty folder, ran every stage through the three timing rounds and the flavor ECO without a stop: the detailed route gave run 34's routed layout again, byte for byte in DEF, and the flavor ECO left +7.3 ps of setup at SS. Its final stage then stopped on 698,366 unconnected supply pins, since the database read from DEF and guides has no global connection rules, so the cells that the ECO rounds added and the fillers got no supplies. The final stage now sets the rules again where the database has none (036d56d), and `make release` in the same folder then ran the final stage, the GDS and the release steps: every release step passed: `signoff run --release` and `make signoff` both gave `SIGNOFF PASS seq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (the lock not applicable since the clone had no lock reference beside it), and `make signoff` exited 0 with the own checks; the views and their readback, the four ECO checks, the spare check, the clock report and the scan capture passed. Sign-off read setup +7.1 ps at SS (+128.7 TT, +189.0 FF) and hold +22.5 / +15.2 / +9.1 ps at SS / TT / FF in both modes. That build took two `make release` runs at two commits, so it does not close the release: a build from an empty folder at the current commit takes about 3 h 50 min and the release steps about 44 min on that machine (run 35). Release 1.1 is the tagged build of runs 32 and 33, and `make release` from an empty folder at the release commit is still open.
 
 | target | required | measured (run 33 unless named) | run |
 |---|---|---|---|
@@ -67,7 +67,7 @@ Release 1.1 keeps every figure of release 1.0 or betters it, except these: the m
 | hold for the tile | every hold repair keeps 9 ps of margin in place of 5 | +9.1 ps at FF at sign-off, against +4.1 ps; 1,108 hold cells against 918 |
 | spare cells | 112 groups of 15 on a 15.3 x 15.6 um grid, tied, unclocked, off the chains, FIRM and dont_touch (specification, Spare cells) | 1,680 spare cells, the same instances, places and connections at placement and in the final database |
 | pins for abutment | every signal pin placed from `flow/seq/pins.txt`, release 1.0's positions; the floorplan and the views' readback fail on any difference | the abstract's pin and supply tables equal release 1.0's |
-| a build that repeats | address randomization off for every OpenROAD run, the mirroring on one thread, `flow/build_record.sh` with database and DEF hashes, the released layout committed as a DEF (`layouts/seq_top_final.def.gz`, `make restore-layout`); after release 1.1 the detailed route starts from the global route's DEF and a listing of its guides (`flow/canonical.tcl`) | release 1.1: a rebuild is not certain to give the released layout, which is restored from the committed DEF (runs/32, runs/33). After it: in run 34 the tree stage gave a fourth database order at an equal DEF, and the detailed route from the global route's DEF and guides took runs/33's trial course pass for pass on another machine (32,401 first-pass violations to 0, 814,199 um, 1,036,716 vias); the corrected guide reading and the ECO rounds after it are not shown to repeat (runs/34); partly met |
+| a build that repeats | address randomization off for every OpenROAD run, the mirroring on one thread, `flow/build_record.sh` with database and DEF hashes, the released layout committed as a DEF (`layouts/seq_top_final.def.gz`, `make restore-layout`); after release 1.1 the detailed route starts from the global route's DEF and a listing of its guides (`flow/canonical.tcl`) | release 1.1: a rebuild is not certain to give the released layout, which is restored from the committed DEF (runs/32, runs/33). After it: in run 34 the tree stage gave a fourth database order at an equal DEF, and the detailed route from the global route's DEF and guides took runs/33's trial course pass for pass on another machine (32,401 first-pass violations to 0, 814,199 um, 1,036,716 vias); in run 35, from the corrected guide reading, the detailed route took the same course and wrote run 34's routed layout again, byte for byte in DEF, and the third round's repair session gave one database byte for byte in two folders; the ECO routes were not run twice from one database, and the stages before the detailed route still vary in internal order (runs/34, runs/35); partly met |
 | region budget | stated in the specification: every region at most 67% at placement, each descriptor channel at most 95% of its tracks | 66.0% at most, channels 94.4% and 93.2%, 0 overflow, 0 routing violations (run 32) |
 | third timing ECO round | `make eco4`: the second round left -16.0 ps at SS on the line queue's write broadcast (run 32) | -1.0 ps at SS in the flow's reading on one endpoint |
 | flavor ECO | `make eco5`, the release's default (`ECO=5`): cells of paths under +10 ps at SS move to SL on the routed wires, with the constraints read after the extracted wires; `make eco-check ECO_CHECK_FLAVOR=1` fails on any rewired net | 147 cells, no wire changed, +11.2 ps at SS at sign-off |
