@@ -293,14 +293,20 @@ class SequencerModel:
 
     # FETCH ENGINE
 
-    def fetch_lines(self, start_line):
+    def fetch_lines(self, start_pc):
+        # In START's line a level is reached only when its end PC lies in that
+        # line at or after START's PC: one whose end bundle lies before START,
+        # or starts in the line before and only ends there, is not on this pass.
         counts = [level.trip for level in self.loops]
-        line = start_line
+        line = start_pc >> 4
+        first = True
         while True:
             yield line
             following = (line + 1) % LINES
             for index, level in enumerate(self.loops):
                 if not level.enable or level.end_line != line:
+                    continue
+                if first and (level.end >> 4 != line or (level.end & 15) < (start_pc & 15)):
                     continue
                 if counts[index] > 1:
                     counts[index] -= 1
@@ -308,12 +314,13 @@ class SequencerModel:
                     break
                 counts[index] = level.trip
             line = following
+            first = False
 
     # PROGRAM RUN
 
     def run(self, start_pc):
         self.counts = [level.trip for level in self.loops]
-        fetch = self.fetch_lines(start_pc >> 4)
+        fetch = self.fetch_lines(start_pc)
         window = []
         words = []
         pc = start_pc

@@ -140,6 +140,46 @@ def test_end_bundle_outside_end_line_sets_bit_3():
     assert model.status == [0x2002_0000_0002_00A1, 0x3000_0000_0000_0018]
 
 
+def test_start_after_an_end_bundle_in_its_end_line():
+    # Line 800 holds b0 to b3 and line 801 holds b4 and the start of b5. START
+    # at b2 is past level 0's end bundle b1, which is not on this pass in line
+    # 800, so the fetch engine goes on to line 801 where level 1 iterates.
+    b = [bundle(Field(0x10)), bundle(dma1=Field(0x11)), bundle(mtx=Field(0x12)), bundle(vec=Field(0x13)),
+         bundle(Field(0x14), Field(0x14), Field(0x14), Field(0x14)), bundle(Field(0x15), Field(0x15), stop=True)]
+    program = Program(0x3200, [Loop(1, 2, [Loop(0, 3, b[:2]), b[2], b[3], b[4]]), b[5]])
+    assert [item.pc for item in b] == [0x3200, 0x3204, 0x3208, 0x320C, 0x3210, 0x321D]
+    model = fresh()
+    load(model, program, [(0, 0x3200, 0x3204, 800, 3), (1, 0x3200, 0x3210, 801, 2)])
+    model.send(start(0x3208))
+    model.finish()
+    path = [2, 3, 4] + [0, 1] * 3 + [2, 3, 4, 5]
+    for slot, name in enumerate(("dma0", "dma1", "mtx", "vec")):
+        ops = [0x10 + index for index in path if b[index].fields[slot] is not None]
+        assert model.uops[name] == [dma_op(op, 0, 0) if slot < 2 else matrix_op(op, 0, 0) for op in ops]
+    assert model.status == [0x2000_0000_000D_321D]
+
+
+def test_start_in_the_line_where_an_end_bundle_ends():
+    # b0 runs from parcel 4 of line 820 to parcel 0 of line 821 and is level 0's
+    # whole body. START at b1, in line 821, does not reach level 0 there.
+    every = [Field(0x20), Field(0x20), Field(0x20), Field(0x20)]
+    b = [bundle(*every), bundle(Field(0x21)), bundle(dma1=Field(0x22)), bundle(vec=Field(0x23)),
+         bundle(Field(0x24), Field(0x24), Field(0x24), Field(0x24)), bundle(dma1=Field(0x25), stop=True)]
+    program = Program(16 * 820 + 4, [Loop(1, 2, [Loop(0, 3, [b[0]]), b[1], b[2], b[3], b[4]]), b[5]])
+    assert [item.pc for item in b] == [16 * 820 + 4, 16 * 821 + 1, 16 * 821 + 5, 16 * 821 + 9, 16 * 821 + 13,
+                                       16 * 822 + 10]
+    assert [(loop.level, loop.end_line) for loop in program.loops] == [(1, 822), (0, 821)]
+    model = fresh()
+    run_from = b[1].pc
+    load(model, program, [(0, b[0].pc, b[0].pc, 821, 3), (1, b[0].pc, b[4].pc, 822, 2)])
+    model.send(start(run_from))
+    model.finish()
+    path = [1, 2, 3, 4, 0, 0, 0, 1, 2, 3, 4, 5]
+    assert model.uops["dma1"] == [dma_op(0x20 + index, 0, 0) for index in path if b[index].fields[1] is not None]
+    assert model.uops["vec"] == [matrix_op(0x20 + index, 0, 0) for index in path if b[index].fields[3] is not None]
+    assert model.status == [0x2000_0000_000C_0000 | b[5].pc]
+
+
 def test_loops_outside_the_nest_are_refused():
     # Two loops one after the other, and a level whose end bundle is never reached
     model = fresh()

@@ -46,8 +46,7 @@ module seq_align (
 
     // STATUS
     output reg          running,
-    output reg          err_end_line,
-    output reg          err_line_order
+    output reg          err_end_line
 );
 
     reg         rst_q;
@@ -221,7 +220,6 @@ module seq_align (
             a_halt_packet <= 1'b0;
             a_halt_error <= 1'b0;
             err_end_line <= 1'b0;
-            err_line_order <= 1'b0;
         end else begin
             if (~stall_q) begin
                 a_valid <= take;
@@ -235,7 +233,6 @@ module seq_align (
                 a_step_level <= loop_step_level;
             end
             err_end_line <= take & (crossing_now ? loop_end_line_bad_cross : loop_end_line_bad_single);
-            err_line_order <= halt_error;
         end
     end
 

@@ -5,15 +5,14 @@ module seq_fetch (
 
     // CONFIGURATION
     input  wire         start_valid,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [13:0]  start_pc,       // line bits only
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [13:0]  start_pc,
     input  wire         loop_wr_valid,
     input  wire [1:0]   loop_wr_level,
     input  wire         loop_wr_enable,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [13:0]  loop_wr_start,  // line bits only
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [13:0]  loop_wr_end,
     input  wire [9:0]   loop_wr_end_line,
     input  wire [15:0]  loop_wr_trip,
 
@@ -44,6 +43,8 @@ module seq_fetch (
     reg  [3:0]  enable;
     reg  [39:0] start_line;   // 10 bits a level
     reg  [39:0] end_line;
+    reg  [15:0] end_parcel;   // 4 bits a level
+    reg  [3:0]  end_in_line;  // end PC lies in the end line
     reg  [63:0] trip;         // 16 bits a level
     reg  [63:0] count;
 
@@ -55,8 +56,12 @@ module seq_fetch (
     wire [9:0]  line_a_plus_1 = line_a + 10'd1;
     wire [9:0]  line_a_plus_2 = line_a + 10'd2;
 
+    // At START a level whose end bundle lies before START's PC, or only ends in
+    // START's line, is not on this pass, so it is matched only when its end PC
+    // lies in that line at or after START's PC, as the loop stack compares PCs.
     // Every compare, decrement and increment below is formed from registers alone, and the two decisions only select among them.
     wire [3:0]  match_a;        // end line is line_a
+    wire [3:0]  start_reach;    // end PC at or after START in its line
     wire [3:0]  match_next_a;   // end line is line_a + 1
     wire [15:0] top_match;      // [4k+l]: start line of k is end line of l
     wire [3:0]  more_a;         // count above 1
@@ -73,7 +78,8 @@ module seq_fetch (
         for (l = 0; l < 4; l = l + 1) begin : level
             wire [15:0] level_count = count_a[16*l +: 16];
             wire [9:0]  level_end = end_line[10*l +: 10];
-            assign match_a[l] = enable[l] & (level_end == line_a);
+            assign start_reach[l] = end_in_line[l] & (end_parcel[4*l +: 4] >= start_pc[3:0]);
+            assign match_a[l] = enable[l] & (level_end == line_a) & (~start_valid | start_reach[l]);
             assign match_next_a[l] = enable[l] & (level_end - 10'd1 == line_a);
             assign more_a[l] = |level_count[15:1];
             assign more_two_a[l] = (|level_count[15:2]) | (&level_count[1:0]);
@@ -199,6 +205,8 @@ module seq_fetch (
             enable <= 4'd0;
             start_line <= 40'd0;
             end_line <= 40'd0;
+            end_parcel <= 16'd0;
+            end_in_line <= 4'd0;
             trip <= 64'd0;
             count <= 64'd0;
         end else begin
@@ -207,6 +215,8 @@ module seq_fetch (
                     enable[j] <= loop_wr_enable;
                     start_line[10*j +: 10] <= loop_wr_start[13:4];
                     end_line[10*j +: 10] <= loop_wr_end_line;
+                    end_parcel[4*j +: 4] <= loop_wr_end[3:0];
+                    end_in_line[j] <= (loop_wr_end[13:4] == loop_wr_end_line);
                     trip[16*j +: 16] <= loop_wr_trip;
                     count[16*j +: 16] <= loop_wr_trip;
                 end else if (issue_1) begin

@@ -25,7 +25,6 @@ module seq_status (
     input  wire        err_busy,
     input  wire        err_sem_overflow,
     input  wire        err_end_line,
-    input  wire        err_line_order,
 
     // STALL
     output reg         flag_sts
@@ -85,6 +84,10 @@ module seq_status (
     always @(posedge clk) begin
         rst_q <= rst_sync;
     end
+
+    // The line-order bit is taken from the done word as it is written, so the
+    // error word that reports a line-order stop is always queued behind it.
+    wire       err_line_order = post_valid & post_data[49];
 
     // Pointers, errors and flag
     always @(posedge clk) begin

@@ -159,6 +159,7 @@ module seq_top #(
         .loop_wr_level    (loop_wr_level),
         .loop_wr_enable   (loop_wr_enable),
         .loop_wr_start    (loop_wr_start),
+        .loop_wr_end      (loop_wr_end),
         .loop_wr_end_line (loop_wr_end_line),
         .loop_wr_trip     (loop_wr_trip),
         .req0_valid       (req0_valid),
@@ -269,7 +270,6 @@ module seq_top #(
     wire         a_halt_packet;
     wire         a_halt_error;
     wire         err_end_line;
-    wire         err_line_order;
 
     seq_align u_align (
         .clk                      (clk),
@@ -306,8 +306,7 @@ module seq_top #(
         .a_halt_packet            (a_halt_packet),
         .a_halt_error             (a_halt_error),
         .running                  (running),
-        .err_end_line             (err_end_line),
-        .err_line_order           (err_line_order)
+        .err_end_line             (err_end_line)
     );
 
     seq_loop u_loop (
@@ -610,7 +609,6 @@ module seq_top #(
         .err_busy         (err_busy),
         .err_sem_overflow (err_sem_overflow),
         .err_end_line     (err_end_line),
-        .err_line_order   (err_line_order),
         .flag_sts         (flag_sts)
     );
 

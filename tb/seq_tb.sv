@@ -127,6 +127,8 @@ module seq_tb;
   logic [63:0]  loose_status [$];      // words whose place among the others is free
   logic [63:0]  loose_status_mask [$];
   logic [63:0]  free_status [$];       // words whose place is free even among the loose ones
+  logic [63:0]  maybe_status [$];      // words that may come once at any place, or not at all
+  bit           uops_undefined = 1'b0; // micro-ops of a program that breaks a loop rule are counted, not judged
   logic [36:0]  engine_queue [4][0:ENGINE_DEPTH-1];  // {due edge, semaphore}
   int           engine_head [4] = '{0, 0, 0, 0};
   int           engine_tail [4] = '{0, 0, 0, 0};
@@ -145,6 +147,7 @@ module seq_tb;
   int take_count [5] = '{0, 0, 0, 0, 0};
   int checked_count [5] = '{0, 0, 0, 0, 0};
   int take_edge [5][0:RECORDS-1];     // edges of the first transfers since the records were cleared
+  logic [63:0] status_record [0:RECORDS-1];  // the status words of those transfers
   int valid_edge [5][0:RECORDS-1];    // edges at which each word's valid was first seen
   int valid_count [5] = '{0, 0, 0, 0, 0};
   int last_take [5] = '{0, 0, 0, 0, 0};
@@ -277,6 +280,10 @@ module seq_tb;
     free_status.push_back(word);
   endfunction
 
+  function automatic void expect_maybe(logic [63:0] word);
+    maybe_status.push_back(word);
+  endfunction
+
   function automatic void push_increment(int port, int unsigned due, logic [4:0] sem);
     if (engine_tail[port] - engine_head[port] >= ENGINE_DEPTH) begin
       fail("bench fault: engine increment queue full");
@@ -294,6 +301,7 @@ module seq_tb;
   function automatic void check_uop(int p, logic [127:0] word);
     logic [127:0] want;
     checked_count[p] = checked_count[p] + 1;
+    if (uops_undefined) return;
     if (uop_tail[p] == uop_head[p]) begin
       fail($sformatf("%s micro-op %0d is extra: %h", channel_name(p), checked_count[p], word));
       return;
@@ -319,6 +327,11 @@ module seq_tb;
     for (int i = 0; i < free_status.size(); i++)
       if (word === free_status[i]) begin
         free_status.delete(i);
+        return;
+      end
+    for (int i = 0; i < maybe_status.size(); i++)
+      if (word === maybe_status[i]) begin
+        maybe_status.delete(i);
         return;
       end
     if (poll_outstanding && word[63:60] == 4'h4 && word[15:8] == POLL_TAG) begin
@@ -476,6 +489,7 @@ module seq_tb;
         if (verbose) $display("edge %0d %s %h", edge_count, channel_name(c), data_now);
         if (fall) fall_moves[c] = 1'b1;
         if (take_count[c] < RECORDS) take_edge[c][take_count[c]] = edge_count;
+        if (c == 4 && take_count[c] < RECORDS) status_record[take_count[c]] = data_now[63:0];
         take_count[c] = take_count[c] + 1;
         last_take[c] = edge_count;
         if (c < 4) begin
@@ -646,6 +660,7 @@ module seq_tb;
     loose_status.delete();
     loose_status_mask.delete();
     free_status.delete();
+    maybe_status.delete();
   endfunction
 
   function automatic void clear_records();
@@ -1942,6 +1957,154 @@ module seq_tb;
     wait_sent();
   endtask
 
+  // DIRECTED: START PAST AN ENABLED LEVEL'S END BUNDLE IN ITS END LINE
+  // START loads any PC, and every enabled level must have its end bundle on the path that the program runs
+  // (Interface, Loop registers). A level whose end bundle lies before START's PC in its end line, or starts in the
+  // line before and only ends in START's line, is not reached in that line on this pass, and the fetch engine must
+  // still request the lines in the order that the aligner takes them (Specification, Fetch and alignment). Each
+  // program is legal, so it runs to its stop bundle: every bundle's micro-ops in order on each slot, the done word
+  // exactly, and no error word.
+  localparam int PASS_BUNDLES = 8;
+  localparam int PASS_STEPS = 16;
+
+  int pass_pc [PASS_BUNDLES];
+  logic [3:0] pass_mask [PASS_BUNDLES];
+  int pass_path [PASS_STEPS];          // bundles in the order that the loop nest runs them
+
+  // Bit 15 stays clear, so no engine returns an increment.
+  function automatic logic [25:0] pass_op(int number, int b, int s);
+    return 26'h1400 + 26'(64 * number + 8 * b + s);
+  endfunction
+
+  task automatic run_pass(string what, int number, int bundles, int start_index, int steps);
+    logic [47:0] fields [4];
+    clear_records();
+    for (int b = 0; b < bundles; b++) begin
+      for (int s = 0; s < 4; s++) fields[s] = slot_field(0, 0, 0, 0, 0, 0, 0, pass_op(number, b, s));
+      void'(put_bundle(pass_pc[b], pass_mask[b], 1'(b == bundles - 1), 1'b0, fields[0], fields[1], fields[2],
+                       fields[3]));
+    end
+    store_program();
+    for (int i = 0; i < steps; i++)
+      for (int s = 0; s < 4; s++)
+        if (pass_mask[pass_path[i]][s]) expect_uop(s, plain_uop(s, pass_op(number, pass_path[i], s)));
+    expect_status(done_word(14'(pass_pc[pass_path[steps - 1]]), steps, 0, 0));
+    send_start(14'(pass_pc[start_index]));
+    wait_expected(400, what);
+    wait_idle();
+    for (int i = 0; i < take_count[4] && i < RECORDS; i++)
+      if (status_record[i][63:60] == 4'h3) fail($sformatf("%s: error word %h", what, status_record[i]));
+  endtask
+
+  task automatic test_start_past_end();
+    // Line 800 holds b0 to b3, four bundles of 4 parcels. Line 801 holds b4, all four slots, and b5 from parcel 13,
+    // which crosses into line 802. Level 0 is b0 and b1, level 1 is b0 to b4, and START takes b2, after level 0's
+    // end bundle in level 0's end line.
+    begin
+      int pcs [6] = '{16 * 800, 16 * 800 + 4, 16 * 800 + 8, 16 * 800 + 12, 16 * 801, 16 * 801 + 13};
+      logic [3:0] masks [6] = '{4'h1, 4'h2, 4'h4, 4'h8, 4'hF, 4'h3};
+      int path [13] = '{2, 3, 4, 0, 1, 0, 1, 0, 1, 2, 3, 4, 5};
+      for (int b = 0; b < 6; b++) begin
+        pass_pc[b] = pcs[b];
+        pass_mask[b] = masks[b];
+      end
+      for (int i = 0; i < 13; i++) pass_path[i] = path[i];
+      send_loop(0, 1'b1, 14'h3200, 14'h3204, 10'd800, 16'd3);
+      send_loop(1, 1'b1, 14'h3200, 14'h3210, 10'd801, 16'd2);
+      send_loop(2, 1'b0, 0, 0, 0, 1);
+      send_loop(3, 1'b0, 0, 0, 0, 1);
+      run_pass("START after level 0's end bundle in its end line", 0, 6, 2, 13);
+    end
+
+    // b0, all four slots, runs from parcel 4 of line 820 to parcel 0 of line 821 and is level 0's whole body. b1 to
+    // b3 are 4-parcel bundles from parcel 1 of line 821, b4 crosses into line 822 and ends level 1 (b0 to b4), and
+    // b5 stops. START takes b1, in the line where level 0's end bundle only ends.
+    begin
+      int pcs [6] = '{16 * 820 + 4, 16 * 821 + 1, 16 * 821 + 5, 16 * 821 + 9, 16 * 821 + 13, 16 * 822 + 10};
+      logic [3:0] masks [6] = '{4'hF, 4'h1, 4'h2, 4'h8, 4'hF, 4'h6};
+      int path [12] = '{1, 2, 3, 4, 0, 0, 0, 1, 2, 3, 4, 5};
+      for (int b = 0; b < 6; b++) begin
+        pass_pc[b] = pcs[b];
+        pass_mask[b] = masks[b];
+      end
+      for (int i = 0; i < 12; i++) pass_path[i] = path[i];
+      send_loop(0, 1'b1, 14'(pcs[0]), 14'(pcs[0]), 10'd821, 16'd3);
+      send_loop(1, 1'b1, 14'(pcs[0]), 14'(pcs[4]), 10'd822, 16'd2);
+      run_pass("START in the line where level 0's end bundle ends", 1, 6, 1, 12);
+    end
+    send_loop(0, 1'b0, 0, 0, 0, 1);
+    send_loop(1, 1'b0, 0, 0, 0, 1);
+    wait_sent();
+  endtask
+
+  // DIRECTED: DONE WORD BEFORE THE ERROR WORD AT A LINE-ORDER STOP
+  // At a line-order stop the done word comes before the error word that reports it (Interface, Status words), also
+  // while rtr_sts_ready is held low. 24 event bundles of 13 parcels run from 0x3659, and level 0 over bundles 3 to 8
+  // names the line after the one where bundle 8 ends. The program breaks a loop rule, so its micro-ops are undefined
+  // and not judged (Interface, Loop registers). Bundle 8 sets error bit 3, and the line order breaks at the bundle
+  // after it: events of bundles 0 to 8, the done word, then an error word with bit 4. Bit 3 is reported once, in
+  // that word or in an error word of its own, whose place among the program's words is free.
+  int order_holds [6] = '{0, 7, 14, 20, 27, 40};  // cycles of rtr_sts_ready low after START
+
+  task automatic test_done_before_error(int hold);
+    int pcs [24];
+    int pc = 16'h3659;
+    int start_before;
+    int bit3 = 0;
+    int bit4 = 0;
+    string what = $sformatf("line-order stop with rtr_sts_ready low for %0d cycles after START", hold);
+    logic [47:0] fields [4];
+    clear_records();
+    for (int b = 0; b < 24; b++) begin
+      for (int s = 0; s < 4; s++) fields[s] = slot_field(0, 0, 0, 0, 0, 0, 0, 26'h1800 + 26'(4 * b + s));
+      pcs[b] = pc;
+      pc = put_bundle(pc, 4'hF, 1'(b == 23), 1'b1, fields[0], fields[1], fields[2], fields[3]);
+    end
+    store_program();
+    send_loop(0, 1'b1, 14'(pcs[3]), 14'(pcs[8]), 10'(((pcs[8] + 12) >> 4) + 1), 16'd3);
+    for (int b = 0; b < 9; b++) expect_status(event_word(14'(pcs[b]), b));
+    expect_status(done_word(14'(pcs[8]), 9, 0, 1));
+    expect_status_masked(error_word(8'h10), ~64'h08);
+    expect_maybe(error_word(8'h08));
+    wait_sent();
+    step(4);
+    uops_undefined = 1'b1;
+    if (hold > 0) begin
+      ready_mode[4] = 2;
+      manual_ready[4] = 1'b0;
+      step(2);
+    end
+    start_before = start_edge;
+    send_start(14'(pcs[0]));
+    while (start_edge == start_before) step();
+    if (hold > 0) begin
+      step(hold);
+      if (take_count[4] != 0) fail($sformatf("%s: status word taken while rtr_sts_ready was low", what));
+      manual_ready[4] = 1'b1;
+    end
+    wait_expected(400, what);
+    ready_mode[4] = 0;
+    wait_idle();
+    uops_undefined = 1'b0;
+    for (int i = 0; i < take_count[4] && i < RECORDS; i++)
+      if (status_record[i][63:60] == 4'h3) begin
+        bit3 = bit3 + int'(status_record[i][3]);
+        bit4 = bit4 + int'(status_record[i][4]);
+      end
+    if (bit3 != 1 || bit4 != 1)
+      fail($sformatf("%s: error bit 3 reported %0d times and bit 4 %0d times, expected once each", what, bit3, bit4));
+    $display("%s: micro-ops %0d %0d %0d %0d", what, take_count[0], take_count[1], take_count[2], take_count[3]);
+    send_loop(0, 1'b0, 0, 0, 0, 1);
+    wait_sent();
+  endtask
+
+  // The bench has at most twelve runs and all are taken, so the banks run takes these tests after its own, and
+  // +test=order runs them alone.
+  task automatic test_order();
+    test_start_past_end();
+    foreach (order_holds[i]) test_done_before_error(order_holds[i]);
+  endtask
+
   // DIRECTED: STATUS READS WHILE IDLE WITH THE STATUS LINK HELD
   task automatic test_held_reads();
     int taken_before;
@@ -2184,6 +2347,7 @@ module seq_tb;
         test_banks();
         test_slot_stall();
         test_line_window();
+        test_order();
       end
       "sem": begin
         use_steady();
@@ -2227,6 +2391,12 @@ module seq_tb;
         test_words_together();
         test_stop_restart();
         test_stop_packet();
+      end
+      "order": begin
+        use_steady();
+        junk_inputs = 1'b1;
+        power_up_reset();
+        test_order();
       end
       "reset": begin
         use_steady();
