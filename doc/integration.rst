@@ -383,7 +383,7 @@ The tables below were generated from the abstract of release 1.0 (``build/seq/vi
 Port timing
 -----------
 
-Every functional input and output is registered next to its pin, and no path runs from an input pin to an output pin without a register. The budgets below are the tile's share of the period at each edge, outside the block. Both modes count them from the clock edge as it arrives at the block's registers on average, not from the ``clk`` pin. The constraints call ``at_mean_arrival clk`` from the sign-off command's SDC library, which sets every input and output delay against a register clock pin whose arrival is the mean. The written SDC views name that pin (``u_lineq.entry[1844]$_DFFE_PP_/CLK`` in the release's func view and ``u_lineq.entry[664]$_DFFE_PP_/CLK`` in its shift view, runs/33), so they can be read only with the block's netlist. Both pins differ from those in release 1.0's views, so an SDC view must be used with the netlist of the same release. The mean arrival for each corner is in Clock.
+The ready inputs ``dma0_uop_ready``, ``dma1_uop_ready``, ``mtx_uop_ready`` and ``vec_uop_ready`` go straight into the load of their slot's output register and the read of its queue in the same cycle, and ``rtr_sts_ready`` does the same for the status output register and the status queue. Every other functional input is registered at its pin. Every functional output comes from a register, and no path runs from an input pin to an output pin without a register. The budgets below are the tile's share of the period at each edge, outside the block. Both modes count them from the clock edge as it arrives at the block's registers on average, not from the ``clk`` pin. The constraints call ``at_mean_arrival clk`` from the sign-off command's SDC library, which sets every input and output delay against a register clock pin whose arrival is the mean. The written SDC views name that pin (``u_lineq.entry[1844]$_DFFE_PP_/CLK`` in the release's func view and ``u_lineq.entry[664]$_DFFE_PP_/CLK`` in its shift view, runs/33), so they can be read only with the block's netlist. Both pins differ from those in release 1.0's views, so an SDC view must be used with the netlist of the same release. The mean arrival for each corner is in Clock.
 
 .. list-table:: Functional mode (1176 ps)
    :header-rows: 1
@@ -709,7 +709,7 @@ Reset
 
 ``rst_n`` is active low and asynchronous at the pin. It enters a two-flop synchronizer that asserts at once and releases at the second rising edge, and every unit takes a registered copy of the synchronized reset. The path from the pin is bounded to one period (1176 ps in ``func``, 10 ns in ``shift``) with clock latency ignored, and no removal check is made, since the synchronizer makes the release safe at any time. The tile can therefore drive ``rst_n`` asynchronously to ``clk``.
 
-The block has one clock domain, so a reset of the block resets all of it. It clears every control register and valid bit, the loop enables and counts, the live streams, the semaphore counts, the wait lists, the slot queues and the status queue. The bundle store and the descriptors keep their contents. The engines' semaphore increments for micro-ops issued before the reset can still arrive after it and are counted, so the block may be reset alone only in a drained tile.
+The block has one clock domain, so a reset of the block resets all of it. It clears every control register and valid bit, the loop enables and counts, the live streams, the semaphore counts, the wait lists, the slot queues, the status queue and the error bits. The bundle store and the descriptors keep their contents. The engines' semaphore increments for micro-ops issued before the reset can still arrive after it and are counted, so the block may be reset alone only in a drained tile.
 
 Edges are counted from the release, and edge 1 is the first rising edge of ``clk`` at which ``rst_n`` is seen high.
 
@@ -730,9 +730,9 @@ Edges are counted from the release, and edge 1 is the first rising edge of ``clk
      - with the first micro-op of a program
    * - ``*_sem_valid``
      - ignored
-     - an increment seen at edge 4 or later counts
+     - an increment seen before edge 4 is dropped, and one seen at edge 4 or later counts
 
-A transfer at the first edge after ``rst_n`` falls still completes. After every reset the configuration unit discards flits up to and including the next flit with ``rtr_cfg_last``, so the router must send a one-flit NOP first. If the reset fell inside a packet, the NOP ends the discard and the rest of that packet is lost. If not, the NOP itself is discarded. Either way the first packet after the NOP is decoded. The interface document (Siguniang-SEQ interface, Reset) is the reference for these rules.
+A transfer at the first edge after ``rst_n`` falls still completes, and a flit taken at that edge is lost with the reset. After every reset the configuration unit discards flits up to and including the next flit with ``rtr_cfg_last``, so the router must send a one-flit NOP first. If the reset fell inside a packet, the NOP ends the discard and the rest of that packet is lost. If not, the NOP itself is discarded. Either way the first packet after the NOP is decoded. The interface document (Siguniang-SEQ interface, Reset) is the reference for these rules.
 
 Scan
 ----

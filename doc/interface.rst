@@ -1,7 +1,7 @@
 Siguniang-SEQ interface
 =======================
 
-Siguniang-SEQ is seen by four neighbours: the tile router on the north edge, the two DMA slots on the west edge, the matrix and vector engines on the east edge, and the test controller on the south edge. Every functional input and output is registered next to its pin, and no path runs from an input pin to an output pin without a register. All transfers are valid/ready: a word moves at a rising edge of ``clk`` where both are high. A valid, once raised, is held with its data until the transfer.
+Siguniang-SEQ is seen by four neighbours: the tile router on the north edge, the two DMA slots on the west edge, the matrix and vector engines on the east edge, and the test controller on the south edge. The ready inputs ``dma0_uop_ready``, ``dma1_uop_ready``, ``mtx_uop_ready`` and ``vec_uop_ready`` go straight into the load of their slot's output register and the read of its queue in the same cycle, and ``rtr_sts_ready`` does the same for the status output register and the status queue. Every other functional input is registered at its pin. Every functional output comes from a register, and no path runs from an input pin to an output pin without a register. All transfers are valid/ready: a word moves at a rising edge of ``clk`` where both are high. A valid, once raised, is held with its data until the transfer.
 
 Bit fields are written ``[msb:lsb]``. Reserved fields are ignored on input and driven to zero on output.
 
@@ -346,7 +346,7 @@ Status words
    * - 5 to 7
      - reserved
 
-The count in a done word or a status reply is the number of bundles executed since the last START, which is one more than the last bundle number. It stays at that value until the next START, and reset sets it to zero.
+The count in a done word or a status reply is the number of bundles executed since the last START, which is one more than the last bundle number. It stays at that value until the next START, and reset sets it to zero. A reply counts the bundles that have left the expander when it is written. Running clears at the aligner, so a reply can show running clear while up to 2 bundles are still to be counted.
 
 A bundle whose event bit is set posts one bundle event when it leaves the expander. A bundle with the stop bit posts a done word instead (so a bundle posts at most one word). A STOP packet, or a line-order error, posts a done word after the last bundle that was executed, with PC and count of that bundle (PC zero and count zero if none was executed). Error bits are sticky: each cause sets its bit, and one error word carries every bit that is set when it is written, which clears them.
 
@@ -364,6 +364,7 @@ There are 32 semaphores with 8-bit counts. SEM_WRITE sets a count while idle. Re
 - Where the oldest entries of several slots wait on one semaphore in the same cycle, the one from the oldest bundle is granted first, and entries of one bundle go in slot order (dma0, dma1, mtx, vec). The order of two slots' waits on one semaphore is otherwise free, so a program that needs an order between slots must use separate semaphores.
 - A SEM_WRITE and an increment of the same semaphore in one cycle: the write wins and the increment is lost. A SEM_WRITE is only taken while idle, so only a late increment from an earlier program can meet it.
 - An increment and a grant of the same semaphore in one cycle both take effect: the grant is decided on the count before the increment, and the new count is the old one plus the increments less the grants.
+- A wait must not depend on an increment that only a micro-op of its own or a later bundle causes. A wait on a later bundle's increment deadlocks once the waiting slot's queue fills (from 8 bundles ahead when the slot has a field in every bundle), because the front end stalls and the producing bundle is never taken.
 
 Outcomes where requests meet
 ----------------------------
@@ -389,6 +390,8 @@ Outcomes where requests meet
      - accepted, dropped, error bit 1; fetch is never disturbed
    * - STOP while not running
      - no effect and no word
+   * - a STOP and the stop bundle at the aligner in one cycle
+     - the STOP wins: one done word, with bit 48, without the stop bundle
    * - STATUS_READ while bundle events are pending
      - the reply is queued after every word already written and before any word of a later bundle that is not yet at the expander
    * - a status read while the queue has no room outside the reserve
@@ -399,7 +402,7 @@ Outcomes where requests meet
 Reset
 -----
 
-The sequencer has one clock domain, so a reset of this block is a reset of all of it. It clears every control register and valid bit, the line queue, the loop counts and enables, the live streams, the semaphore counts, the wait lists, the slot queues and the status queue. Data registers behind a cleared valid bit (line queue entries, the aligned bundle, bank return data) are not cleared, and no port shows them. The bundle store and the descriptors keep their contents. The engines' increments for micro-ops issued before the reset can still arrive after it and are counted, so the block alone is reset only in a drained tile.
+The sequencer has one clock domain, so a reset of this block is a reset of all of it. It clears every control register and valid bit, the line queue, the loop counts and enables, the live streams, the semaphore counts, the wait lists, the slot queues, the status queue and the error bits. Data registers behind a cleared valid bit (line queue entries, the aligned bundle, bank return data) are not cleared, and no port shows them. The bundle store and the descriptors keep their contents. The engines' increments for micro-ops issued before the reset can still arrive after it and are counted, so the block alone is reset only in a drained tile.
 
 Edges are counted from the release: edge 1 is the first rising edge of ``clk`` at which ``rst_n`` is seen high.
 
@@ -420,6 +423,6 @@ Edges are counted from the release: edge 1 is the first rising edge of ``clk`` a
      - with the first micro-op of a program
    * - ``*_sem_valid``
      - ignored
-     - an increment seen at edge 4 or later counts
+     - an increment seen before edge 4 is dropped, and one seen at edge 4 or later counts
 
-A transfer at the first edge after ``rst_n`` falls still completes, because the logic behind the port leaves its state at that edge too. No transfer completes after it until the times above.
+A transfer at the first edge after ``rst_n`` falls still completes, because the logic behind the port leaves its state at that edge too. A flit taken at that edge is lost with the reset. No transfer completes after it until the times above.

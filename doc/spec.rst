@@ -128,6 +128,8 @@ Fetch and alignment
 
 The fetch engine repeats the loop-end decision on line numbers, using each level's end line, so it requests lines in exactly the order that the aligner consumes them. At its current line L it examines the enabled levels from 0 outwards. A level whose end line is L either iterates (its fetch count is above 1: decrement, the next line is the level's start line, and the search stops) or completes (count reloaded, and the search goes on outwards). If no level iterates, the next line is L + 1.
 
+The first decision at START differs in one respect. There an enabled level whose end line is START's line takes part only when its end PC lies in that line at or after START's PC. A level whose end bundle lies before START in that line, or starts in the line before and only ends in START's line, is not on the program's path in that pass and is passed over, as the loop stack passes it over by PC. For this the fetch engine keeps, for each level, the end PC's parcel and whether the end PC lies in the end line, both written with the LOOP_WRITE. Every later decision follows the rule above.
+
 It makes two such decisions in a cycle. Port 0 requests the next line and port 1 the one after it, which at a back edge is the loop top. Port 1 is used only when the two lines lie in different quads and two credits are free. The crossbar gives each quad one access a cycle, fetch ports first, and a packet write takes a quad that no fetch port uses in that cycle.
 
 The aligner holds the two oldest lines of the queue. Each cycle it takes the header at ``PC[3:0]`` of the head line, computes the bundle's length ``1 + 3 x popcount(mask)``, makes the loop decision with the loop stack, and pops lines:
@@ -137,7 +139,7 @@ The aligner holds the two oldest lines of the queue. Each cycle it takes the hea
 
 This next-PC loop (a 16:1 select of the 4-bit mask, a popcount, a 14-bit add, four 14-bit compares, the priority and the PC select) is the block's one single-cycle recurrence. The two oldest lines are a window of registers in front of a 10-entry backing store. The lines that may refill the window are chosen before the pop is known, from the backing store by its own early pointer or straight from the crossbar when the store is empty. Only the fields that the next decision reads (the low 5 bits of every parcel, the line number and the valid bit, 90 bits a line) take the pop in its own cycle, through a 3:1 select at their inputs, which closes the loop. The rest of each line is kept one cycle behind with its refill candidates, and the current lines are formed from them by registered copies of the pop, each driving a group of 44 bits, before the rotate. The 208-bit rotate of the bundle is outside it. A bundle is taken only when every line that it touches is in the window, so a short queue gives bubbles, never wrong bundles.
 
-Each queue entry carries its line number. The aligner compares the head's number with ``PC[13:4]`` (and the second line's with the next line when a bundle crosses). A mismatch sets error bit 4 and stops the program as a STOP packet does, with bit 49 in the done word. The aligner also sets error bit 3 when a level's end bundle does not end in its end line.
+Each queue entry carries its line number. The aligner compares the head's number with ``PC[13:4]`` (and the second line's with the next line when a bundle crosses). A mismatch stops the program as a STOP packet does, and the stop posts the done word with bit 49. The status unit sets error bit 4 from that done word, at the edge that writes it into the status queue. The aligner also sets error bit 3 when a level's end bundle does not end in its end line.
 
 Straight-line code consumes at most one line a cycle. A back edge whose end bundle crosses a line consumes two lines in one cycle, and a one-bundle body that crosses a line consumes two lines every cycle. A line's credit is taken when the fetch engine decides to request it, and the aligner's pop returns it straight into the credit counter at the edge that ends the pop's cycle, with no register between. A credit is therefore out for 5 cycles (the decision and the four fetch stages up to the pop), and 2 x 5 = 10 entries sustain two lines a cycle. The queue has 12, which leaves room for the reserve stage (2 x 6 = 12). Feeding the pop into the same cycle's fetch decision would save one entry but join the recurrence to the request register, so it is not done.
 
@@ -179,7 +181,11 @@ The sequencer is idle when it is not running, stages A, X and U are empty, every
 
 START loads PC, reloads every count in both the loop stack and the fetch engine, and sets running. Because START needs idle, the line queue is empty, every credit is back and no read is in flight, so nothing from an earlier program can reach the aligner.
 
-A bundle with the stop bit is executed like any other, including its loop decision and stream step, and is the last one taken. A STOP packet makes the aligner take no further bundle. In both cases running is cleared, the fetch engine stops requesting, the line queue is emptied, and lines still in flight are dropped as they return, counted by the fetch engine's outstanding-read counter. The micro-ops already past stage A still issue. Idle follows once they have.
+A bundle with the stop bit is executed like any other, including its loop decision and stream step, and is the last one taken. A STOP packet makes the aligner take no further bundle. It acts when the aligner next advances, and running then clears and the done word is posted, so a stall of the front end delays both. In both cases running is cleared, the fetch engine stops requesting, the line queue is emptied, and lines still in flight are dropped as they return, counted by the fetch engine's outstanding-read counter. The micro-ops already past stage A still issue.
+
+Idle is set by the second edge after the later of the last micro-op's transfer and the done word's write into the status queue. The exception is a stop bundle without slot fields. It enters stage U as its done word is written and stays there while the status queue's flag stalls the front end, so idle then also waits for the router to take status words.
+
+A STOP does not end a micro-op that waits, so a wait that is never satisfied keeps the block busy until a reset, which needs a drained tile.
 
 Clocks, reset and test
 ----------------------
@@ -240,6 +246,7 @@ Changes after the freeze, each with its reason:
 
 - Return selects and rotate offset in copies (commit 58ca900). The first whole sign-off run (runs/08-first-signoff.rst) missed setup at SS by up to 126.5 ps on 919 endpoints, 703 of them from the quad return port and valid registers, whose two decoded selects a quad drove all 512 return multiplexer bits through a tree of buffers (about 840 ps from the clock to the first multiplexer, of the 1,176 ps period), and 64 from the rotate offset into the aligned bundle (108 ps short). The bundle store now registers the selects themselves, one copy for each bank of a quad (quad_ret_sel0 and quad_ret_sel1, 32 registers in place of 8), and the align unit keeps four copies of the offset, each steering a quarter of the 208-bit rotate. Both are kept through synthesis. The function is unchanged; synthesis gives 82,290 cells and 10,609 um2 against 82,773 and 10,645 um2 before, so the outline stands.
 - Line queue read pointer in copies. The second whole sign-off run (runs/11-second-signoff.rst) missed setup at SS by up to 112.4 ps on 356 endpoints, every one from the line queue's one-hot read pointer into the refill registers and ``second_data``. Each pointer bit selected a whole 266-bit line for both oldest entries, so one flop drove about 530 gates spread over the store through eight buffers in series (about 950 ps of the period). The pointer is now kept in nine one-hot copies (``u_lineq.ptr_copy[0]`` to ``[8]``), one for each group of two parcels and one for the line number, and each copy selects only its own slice. Each copy is a kept block of its own. The function is meant to be unchanged. ``make equiv-lineq`` proves the line queue equal to its version at commit 58ca900 by induction on register correspondence, the old pointer matched to each copy (7,856 matched signals and outputs, 92 s). The unbounded proof from reset without that correspondence (``make equiv-lineq-reset``) did not finish within 900 s and is undecided. Synthesis gives 83,213 cells and 10,696 um2 against 82,290 and 10,609 um2 before.
+- Fetch decision at START and the line-order error bit (commit ce6d74d). Two faults were seen at the ports, each against the interface. A START after an enabled level's end bundle, in that level's end line, or in the line where a level's end bundle only ends, stopped a legal program on the line order, because the first decision matched every level whose end line was START's line. At a line-order stop with ``rtr_sts_ready`` held low for 14 cycles or more, the error word left before the done word, because the aligner raised error bit 4 at stage A while the done word waited in stage X. The fetch engine now keeps each level's end parcel and whether its end PC lies in its end line (Fetch and alignment), and the status unit takes bit 4 from the done word. The bench runs ``+test=order`` (also at the end of ``+test=banks``) fail on 10fcb01 and pass on ce6d74d. Synthesis gives 83,437 cells and 10,719 um2 against 83,213 and 10,696 um2 before.
 
 Regions follow the data flow:
 
