@@ -870,4 +870,5 @@ Other limitations:
 - Release 1.1 was not built in one ``make release`` from an empty folder at its commit. Its stages up to the third timing round come from run 32's build from an empty folder at 71ebcc0 and 9cbc2f0, whose stage inputs are those of 98773ac, and the last three stages from run 33 (runs/33). DRC ran on 100 of the die's 500 windows, and the other four fifths were not checked. The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no devices (runs/33).
 - The views and figures in these notes come from the release database of run 33. Every signal pin comes from the pin map, so a rebuild does not move the pins. Runs 31 and 32, from empty folders on two machines, gave the same databases from the tree stage to the detailed route, but the tree stage's database varies in internal order with the environment and the working folder at an equal DEF (runs/32), and a third build, whose tree and global route had another order at equal DEFs, routed to another layout (runs/33). A rebuild therefore does not give the released layout again, so it is committed as ``layouts/seq_top_final.def.gz``, and ``make restore-layout`` reads it back to a database that writes the same DEF byte for byte (runs/33). The stage times of runs 32 and 33 add up to 3 h 43 min from an empty folder to GDS (runs/33).
 - Every hold repair in the flow keeps 9 ps of margin. Hold at sign-off is +22.2 ps at SS, +14.8 ps at TT and +9.1 ps at FF in both modes (runs/33), against +20.5, +11.4 and +4.1 ps in release 1.0 (runs/29). In flat timing of a top with a block's netlist and parasitics, hold inside a block has been seen 4 to 6 ps worse than in the block timed alone with this kit (the sign-off command's notes on closing, ASAP7 section), and the 9 ps margin was set to cover that loss (Siguniang-SEQ specification, Clock tree). The loss was not measured for this block. Tile sign-off should time the block's hold paths at FF flat, from its netlist and SPEF, and not from the models alone.
+- Release 1.1's netlist and views are of RTL 10fcb01, which has two faults at the ports that RTL ce6d74d mends and that no released layout carries yet. A START after an enabled level's end bundle in that level's end line, or in the line where that end bundle only ends, stops the program on the line order: a done word with bit 49 follows the bundles before the level's end bundle, then an error word with bit 4. With release 1.1 a program must therefore start at a bundle that no enabled level's end bundle precedes in START's line or only ends in. At a line-order stop with ``rtr_sts_ready`` held low for 14 cycles or more, the error word with bit 4 can come before the done word, so the tile must not rely on that order with release 1.1 (Siguniang-SEQ specification, Floorplan, changes after the freeze).
 - Stated in their own sections: the estimates that rest on typical-only SRAM views (Power, Hand-off views), the share of the IR limit between the tile and the block (Power), the settling time of ``scan_en`` (Scan) and the limits of the views (Hand-off views).

@@ -240,7 +240,7 @@ The block is flat, so its timing is flat by construction: sign-off times the who
 
 The trial outline came from this estimate. Placed at it, the scan-inserted netlist of commit 86256d7 filled 73.5% of the 15,550 um2 left free, about 11,430 um2 of cells, so the outline was resized to that measured area: 11,430 / 0.52 = 21,980 um2 free, plus the 23,815 um2 of macros, halos and keep-out, is a core of about 45,800 um2, which at 1.3:1 is 244.0 x 187.7 um (4,519 sites by 695 rows, 45,791 um2). The CI placement of that commit then reads 51.5% of 22,211 um2 free.
 
-The RTL is frozen at commit 86256d7, the netlist that this derivation measured, so the outline stands: a core of 244.026 x 187.65 um inside a 2.16 um margin, which gives a die of 248.346 x 191.97 um (47,675 um2) at 1.30:1. After the freeze an RTL change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 86256d7, the netlist that this derivation measured, so the outline stands: a core of 244.026 x 187.65 um inside a 2.16 um margin, which gives a die of 248.346 x 191.97 um (47,675 um2) at 1.29:1. After the freeze an RTL change needs a reason from a report, a review finding or a failing test.
 
 Changes after the freeze, each with its reason:
 

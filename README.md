@@ -31,7 +31,7 @@ The layout above and the floorplan by unit (`runs/floorplan.png`) are of release
 | SLVT share | at most 32% of cells | 11.0% of routed cells (10,021 of 91,257) | `make vt-check`, runs/33-release-1.1.rst |
 | signal routing M1 to M7 | M1 to M7 | M2 to M7 | floorplan check on the final database |
 | utilization | 52% of the free area at the start | 51.7% of 22,211 um2 at the start, stored by global placement and judged by the floorplan check at every stage; the final database reads 62.4% | floorplan check, runs/33-release-1.1.rst |
-| die | at most 47,700 um2, about 1.3:1 | 248.3 x 192.0 um (47,675 um2), 1.30:1 | specification, Floorplan |
+| die | at most 47,700 um2, about 1.3:1 | 248.3 x 192.0 um (47,675 um2), 1.29:1 | specification, Floorplan |
 | scan | 8 chains balanced within one flop | 8 chains of 1,875 or 1,876 flops, 15,006 of 15,008 function flops on the chains, 224 spare flops apart; shift, and load, capture and unload with 4 patterns, pass on the final netlist | `make scan-check`, `make scan-capture`, runs/33-release-1.1.rst |
 | spare cells | 1 to 2% of the cells, on a grid (own target) | 1,680 in 112 groups, 1.84% of the 91,257 placed cells | specification, Spare cells; runs/33-release-1.1.rst |
 | no unknown control output after reset | none | none in 400 cycles | `make xcheck` |
