@@ -240,8 +240,8 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
    * - C17
      - START after an enabled level's end bundle in that level's end line: lines 800 and 801, level 0 over b0 and b1 (end line 800, trip 3), level 1 over b0 to b4 (end line 801, trip 2), START at b2. The loop nest gives 13 bundles, and the fetch engine's first decision iterated level 0 in line 800 and requested line 800 where the aligner needed line 801, so the program stopped on the line order after 2 bundles. The same happened with START in the line where a level's end bundle only ends.
      - At START the fetch engine matches a level in START's line only when the level's end PC lies in that line at or after START's PC, from each level's end parcel and a bit that says whether its end PC lies in its end line (specification, Fetch and alignment). The reference model follows the same rule (RTL ce6d74d).
-     - Met: both cases pass in the bench runs ``order`` and ``banks`` and in the model tests at ce6d74d, and fail on 10fcb01.
+     - Met in the RTL: both cases pass in the bench runs ``order`` and ``banks`` and in the model tests at ce6d74d, and fail on 10fcb01. No layout of ce6d74d is signed off yet, and release 1.1 carries the fault (runs/36).
    * - C18
      - A line-order stop with ``rtr_sts_ready`` held low from START for 14 cycles or more: the error word with bit 4 left before the done word, against the rule that the done word comes first, because the aligner raised bit 4 at stage A while the done word waited in stage X behind the status flag.
      - The status unit sets bit 4 from the done word with bit 49 at the edge that writes that word, so the error word is always queued behind it (RTL ce6d74d).
-     - Met: the bench runs ``order`` and ``banks`` hold the link low for 0, 7, 14, 20, 27 and 40 cycles and pass at ce6d74d. Holds of 14 cycles and more fail on 10fcb01.
+     - Met in the RTL: the bench runs ``order`` and ``banks`` hold the link low for 0, 7, 14, 20, 27 and 40 cycles and pass at ce6d74d. Holds of 14 cycles and more fail on 10fcb01. No layout of ce6d74d is signed off yet, and release 1.1 carries the fault (runs/36).

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with the committed scripts; runs 32 to 35 name their machine. Slack is setup at SS in ``func`` with 5% derates and 35 ps of uncertainty, ideal clocks and placement parasitics unless the record says otherwise. Hold is with an ideal clock until run 06. The DRC column gives the router's own count of violations, and the sign-off's deck results are in the records.
+Every run below was made with the committed scripts; runs 32 to 36 name their machine. Slack is setup at SS in ``func`` with 5% derates and 35 ps of uncertainty, ideal clocks and placement parasitics unless the record says otherwise. Hold is with an ideal clock until run 06. The DRC column gives the router's own count of violations, and the sign-off's deck results are in the records.
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +369,15 @@ Every run below was made with the committed scripts; runs 32 to 35 name their ma
      - +22.5 / +9.1 (flow, final stage)
      - 0
      - 0 after detailed route and after each timing round
+     - n/a
+   * - 36-start-decision-build
+     - ce6d74d
+     - ``make release`` from an empty folder at ce6d74d (the START decision and error bit 4 mended): detailed route clean, first timing round repaired to +15.8 ps on its estimate; stopped in that round's route, since on this machine the build takes about 8 hours
+     - -87.6 (extracted, after the detailed route)
+     - -2,073.0
+     - +18.4 / -1.5 (extracted, after the detailed route)
+     - 0
+     - 0 after detailed route
      - n/a
 
 The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 33's final database, which is release 1.1's. Release 1.0's are in the history at its tag.

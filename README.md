@@ -10,9 +10,9 @@ The layout above and the floorplan by unit (`runs/floorplan.png`) are of release
 
 ## Status
 
-**Release 1.1** is signed off. Its database was built from an empty folder in run 32 (runs/32-release-1.1.rst), through three timing ECO rounds, and finished and released in run 33 (runs/33-release-1.1.rst) at commit 98773ac, where a flavor ECO on the routed database moved 147 cells to their SL flavor and changed no wire. `make release` there gave `SIGNOFF PASS seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars, and `make signoff` passed with every own check (exit status 0). The views, their readback, the four ECO checks, the clock report and the scan capture passed on the same database. The RTL was frozen at commit 86256d7 and changed twice since, at 58ca900 and 10fcb01, each for a reason from a sign-off run (the specification lists both). The bench, coverage and mutants pass on it, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`): pins from the committed pin map, spare cells after global placement, a tree balanced to a 25 ps window with the scan chains walked leaf by leaf, three timing ECO rounds on the routed database, each starting with a trim of the routed tree's leaves and ending with a slew split, and the flavor ECO (runs/15, runs/17, runs/19, runs/28, runs/32, runs/33). The block is flat, so its timing is flat by construction. Open items are listed in runs/33-release-1.1.rst and in the integration notes.
+**Release 1.1** is signed off. Its database was built from an empty folder in run 32 (runs/32-release-1.1.rst), through three timing ECO rounds, and finished and released in run 33 (runs/33-release-1.1.rst) at commit 98773ac, where a flavor ECO on the routed database moved 147 cells to their SL flavor and changed no wire. `make release` there gave `SIGNOFF PASS seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars, and `make signoff` passed with every own check (exit status 0). The views, their readback, the four ECO checks, the clock report and the scan capture passed on the same database. Its RTL is 10fcb01: frozen at commit 86256d7 and changed at 58ca900 and 10fcb01, each for a reason from a sign-off run, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`): pins from the committed pin map, spare cells after global placement, a tree balanced to a 25 ps window with the scan chains walked leaf by leaf, three timing ECO rounds on the routed database, each starting with a trim of the routed tree's leaves and ending with a slew split, and the flavor ECO (runs/15, runs/17, runs/19, runs/28, runs/32, runs/33). The block is flat, so its timing is flat by construction. Open items are listed in runs/33-release-1.1.rst and in the integration notes.
 
-**After release 1.1.** The flow now starts the detailed route from the global route's DEF and a listing of its route guides (`flow/canonical.tcl`), so that the routed layout no longer follows the database's internal order. Run 34 rebuilt release 1.1 with it from an empty folder, and its third timing ECO round stopped in `repair_design` with RSZ-0074 (runs/34-release-1.1-rebuild.rst). The cause was found in runs/35-eco-trees.rst: on a routed block the resizer builds the tree of each net that it rebuffers from the global router's route of that net, and the round's router held no route for a net that the round had not changed. Each timing round now routes the block globally without its wires in its extraction session and gives those routes to the repairs. On run 34's second-round database the third round then ran through and routed clean, and its repairs gave the same database byte for byte in two folders. Run 35, one `make release` of that commit (6f039ea) from an empty folder, ran every stage through the three timing rounds and the flavor ECO without a stop: the detailed route gave run 34's routed layout again, byte for byte in DEF, and the flavor ECO left +7.3 ps of setup at SS. Its final stage then stopped on 698,366 unconnected supply pins, since the database read from DEF and guides has no global connection rules, so the cells that the ECO rounds added and the fillers got no supplies. The final stage now sets the rules again where the database has none (036d56d), and `make release` in the same folder then ran the final stage, the GDS and the release steps: every release step passed: `signoff run --release` and `make signoff` both gave `SIGNOFF PASS seq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (the lock not applicable since the clone had no lock reference beside it), and `make signoff` exited 0 with the own checks; the views and their readback, the four ECO checks, the spare check, the clock report and the scan capture passed. Sign-off read setup +7.1 ps at SS (+128.7 TT, +189.0 FF) and hold +22.5 / +15.2 / +9.1 ps at SS / TT / FF in both modes. That build took two `make release` runs at two commits, so it does not close the release: a build from an empty folder at the current commit takes about 3 h 50 min and the release steps about 44 min on that machine (run 35). Release 1.1 is the tagged build of runs 32 and 33, and `make release` from an empty folder at the release commit is still open.
+**After release 1.1.** The RTL changed once more, at ce6d74d, to mend two faults at the ports: a START after an enabled level's end bundle in that level's end line stopped a legal program on the line order, and at a line-order stop with the status link held low the error word left before the done word (specification, Floorplan, changes after the freeze; design review C17 and C18). The bench runs `+test=order` and `+test=banks` fail on 10fcb01 and pass on ce6d74d, and the bench, coverage (100% of lines and branches) and mutants (30 of 30, 19 of 20 control) pass in CI. No layout of ce6d74d is signed off yet, so release 1.1's layout and views still carry both faults (integration notes, Open items and limitations). The flow changed three times after release 1.1: the detailed route starts from the global route's DEF and a listing of its guides (`flow/canonical.tcl`), each timing ECO round gives its repairs a global route of the whole block without its wires (the cause of RSZ-0074, runs/35), and the final stage sets the supply connection rules again. Run 35 built RTL 10fcb01 with that flow from an empty folder, finished at 036d56d in the same folder, and passed every release step (`SIGNOFF PASS`, setup +7.1 ps at SS, runs/35). Run 36, one `make release` of ce6d74d from an empty folder with the lock reference beside it, ran synthesis to the detailed route (0 violations, 808,494 um) and the first timing round's repairs (setup at SS from -87.6 ps extracted to +15.8 ps on the estimate), and was stopped in that round's route: on its machine each stage took 2.0 to 2.9 times as long as in run 32, about 8 hours to GDS (runs/36-start-decision-build.rst). Release 1.1 stays the tagged release, and a release of ce6d74d needs that build to end and pass.
 
 | target | required | measured (run 33 unless named) | run |
 |---|---|---|---|
@@ -115,7 +115,7 @@ The project needs the machine's EDA tools (Yosys with `read_slang`, OpenROAD, Op
 - Flow: `make gds` (the final stage takes the flavor ECO's database, made on the third timing ECO round's routed database, each timing round ending with the slew split of `flow/slew_split.tcl`; `ECO=4` takes the third round's, `ECO=2` the second round's, `ECO=3` the separate slew round's, `ECO=1` the first round's and `ECO=0` the detailed route's; `make synth`, `make place`, `make route`, `make eco`, `make eco2`, `make eco3`, `make eco4` and `make eco5` for single stages; each stage reruns only when the content of its inputs changes), `make views` for the hand-off views in `$(BUILD_DIR)/views` (abstract LEF, netlists with and without physical cells, SPEF, SDC, GDS, scan description, and for each mode at SS, TT and FF a late Liberty model for `read_liberty -max` and an early one for `-min`), `make views-check` to read them back against the final database. Every OpenROAD run starts with address randomization off, and `flow/build_record.sh [BUILD_DIR]` prints each stage's database hash with its slacks and route figures, to compare two builds stage by stage
 - Released layout (from release 1.1 on): `make layout-def` packs the final database as `layouts/seq_top_final.def.gz`, and `make restore-layout` reads the committed DEF back into `$(BUILD_DIR)/restored/released.odb` and fails unless the database writes the same DEF again; `make restore-layout-cases` (in CI) must pass the small layout in `tests/cases/layout_def` and fail on its two bad copies; `make canonical-cases` (in CI) must pass the reading of a small layout from its DEF and guide listing (`tests/cases/canonical`) and fail on its five bad copies
 - Whole sign-off with the own checks, outside CI (hours): `make signoff`
-- Release: `make release` from a clean checkout whose `build/` is empty builds to GDS, then runs `make signoff`, `signoff run signoff/seq.toml --release`, the views and their readback, the ECO checks of each round, the spare check, the clock report and the scan capture side by side, and writes `build/release/summary.txt` with the verdicts and the views' sizes. The lock check needs the lock reference beside the checkout and is not applicable without it. The build takes about 3 h 45 min and the release steps about 35 min on a machine with 15 cores (runs/32, runs/33)
+- Release: `make release` from a clean checkout whose `build/` is empty builds to GDS, then runs `make signoff`, `signoff run signoff/seq.toml --release`, the views and their readback, the ECO checks of each round, the spare check, the clock report and the scan capture side by side, and writes `build/release/summary.txt` with the verdicts and the views' sizes. The lock check needs the lock reference beside the checkout and is not applicable without it. The build takes about 3 h 45 min and the release steps about 35 to 44 min on a machine with 15 cores (runs/32, runs/33, runs/35), and the stages took 2.0 to 2.9 times as long on a slower 15-core machine (runs/36). Every stage is stamped with a hash of its inputs' content, so `make release` run again in the same folder starts from the first stage that did not end
 - Own checks (each fails on a bad input kept in `tests/cases/`): `make check CHECK_STAGE=6_final` (floorplan, with the starting utilization that global placement stored in the database; `make check-bad-utilization` must fail it on two bad copies), `make scan-check` (shift through every chain), `make scan-capture` (load, capture and unload on the final netlist, about 40 minutes), `make vt-check` (SLVT share), `make xcheck` (no unknown control output after reset), `make gate-check` (idle address units have their clocks gated), `make equiv-lineq` (line queue against 58ca900), `make eco-check` (an ECO round changed no cell outside its list, and the nets that it re-wired, counted; the first round by default, `ECO_CHECK_SOURCE=5_3_eco ECO_CHECK_STAGE=5_4_eco` for the second, `ECO_CHECK_SOURCE=5_4_eco ECO_CHECK_STAGE=5_5_eco` for the slew round, `ECO_CHECK_SOURCE=5_4_eco ECO_CHECK_STAGE=5_6_eco` for the third, and `ECO_CHECK_SOURCE=5_6_eco ECO_CHECK_STAGE=5_7_eco ECO_CHECK_FLAVOR=1` for the flavor ECO, which must change no net's pins or wires and no cell but in flavor), `make spares-check CHECK_STAGE=6_final` (the spare cells of a stage the same as at placement in name, master, place, status and connections), `make clock-report CHECK_STAGE=6_final` (clock arrival at every register clock pin on the extracted parasitics, SS, TT and FF each in a session of its own, with the hold and delay cells counted), `make floorplan-image STAGE=...` (floorplan picture by unit), `make route-markers MARKER_STAGE=... MARKER_REPORT=...` (a router report's markers by region, layer and type)
 - Model tests and cases: `python3 -m pytest -q model`, `python3 model/gen_cases.py`
 - Bench on RTL: `signoff run signoff/seq.toml --only bench`
