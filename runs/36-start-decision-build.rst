@@ -47,24 +47,49 @@ Stages
      - 3,076 s; 32,120, 5,823, 4,416, 184, 8 and 0
    * - first timing round (``5_3_eco``), repairs
      - about 30 min to the start of its route
-     - extracted before: setup -87.6 ps at SS (TNS -2,073.0 ps), hold +18.4 / -1.5 ps at SS / FF, register arrivals 346.8 to 403.9 ps (57.1 ps). Trim to 40.7 ps (539, 9, 12 and 8 leaves swapped, 17, 7, 4 and 4 taken back), then -99.3 ps. Setup repair to +15.8 ps on the estimate (15 resized, 4 buffers, 1 clone, 5 pin swaps); 88 hold buffers, hold +24.8 / +9.0 ps; no slew split needed. 655 cells added, resized or moved, 543 of them in flavor only; 285 signal nets to route, 4 pins without access from the seed list
+     - extracted before: setup -87.6 ps at SS (TNS -2,073.0 ps), hold +18.4 / -1.5 ps at SS / FF, register arrivals 346.8 to 403.9 ps (57.1 ps). Trim to 40.7 ps (539, 9, 12 and 8 leaves swapped, 17, 7, 4 and 4 taken back), then -99.3 ps. Setup repair to +15.8 ps on the estimate (15 resized, 4 buffers, 1 clone, 5 pin swaps); 88 hold buffers, hold +24.8 / +9.0 ps; no slew split needed. 655 cells added, resized or moved, 543 of them in flavor only; 257 signal nets without wires to route, 4 pins without access from the seed list
      - before: setup -40.2 ps, hold +17.4 / +0.1 ps; 832 cells, 728 in flavor only
+   * - first timing round, route (third ``make release``)
+     - 6,449 s for the round, 4,064 s of it in the route
+     - one attempt with 5 pins listed: 1,812, 623, 600 and 0 violations; 808,630 um, 1,034,609 vias; peak 37,247 MB
+     - 3,890 s for the round; 1,852 to 0 violations in five passes, in a second attempt
+   * - second timing round (``5_4_eco``)
+     - 5,384 s, 3,643 s of it in the route
+     - extracted before: setup -43.3 ps at SS (TNS -542.0 ps), hold +25.0 / +7.6 ps, register skew 40.4 ps (the trim swapped 10 leaves and took all of them back). Repairs: 2 buffers for slew, 2 for setup, 59 cells resized (57 in flavor), 8 pin swaps, 5 hold buffers; setup +15.6 ps on the estimate, hold +25.0 / +9.0 ps; 67 cells, 56 of them in flavor only; 40 signal nets to route. Route: 1,221, 356, 324, 2 and 0 violations; 808,604 um, 1,035,143 vias
+     - 1,984 s; before: setup -51.5 ps, hold +22.0 / -0.0 ps; 65 cells; route 761, 346, 336 and 0
+   * - third timing round (``5_6_eco``)
+     - 5,247 s, 3,356 s of it in the route
+     - extracted before: setup -14.7 ps at SS (TNS -156.1 ps), hold +24.6 / +9.0 ps, register skew 40.6 ps (the trim swapped 9 leaves and took 8 back). Repairs: 3 buffers, 10 cells resized (6 in flavor), 7 pin swaps, 1 hold buffer; setup +10.3 ps on the estimate, hold +24.6 / +9.1 ps; 15 cells, 7 of them in flavor only; 54 signal nets to route; no pin over its slew limit. Route: 592, 260, 248, 1 and 0 violations; 808,622 um, 1,035,322 vias
+     - about 100 min; before: setup -16.0 ps, hold +22.2 / +9.0 ps; 10 cells; route 490, 268, 263 and 0
 
 The worst path at the global route is the aligner's next-PC recurrence, from the line queue's head data (``head_data[128]``) to the read pointer copy ``u_lineq.ptr_copy[0].ptr[2]``, as in release 1.1's builds. It does not pass through the logic that ce6d74d added, whose START compare reads registers only. After the detailed route the worst path runs from the line queue's count (``u_lineq.count[2]``) to ``second_data[100]``: the count's decode is carried across the die through seven wire and length buffers (about 400 ps), and an ``AO32x1`` with 15.3 fF at its output takes 134.9 ps at 239.6 ps of slew. Design review C1 and the open item on the line queue's spread (release 1.1's item 7, runs/30) name this path. The first round's repairs resized that cell's drivers and reached +15.8 ps on the estimate. Runs 32 and 35 started their first rounds from -40.2 and -36.4 ps, so this placement left the recurrence 47 to 51 ps worse.
 
 Machine
 -------
 
-Each stage took 2.0 to 2.9 times as long as in run 32, also on a 15-core AMD EPYC. Short checks on other databases ran beside placement, the tree and the global route for some of their minutes, and the detailed route ran alone. At that rate the build to GDS takes about 8 hours, against 3 h 43 min in run 32 and about 3 h 50 min in run 35, and the release steps come on top.
+Each stage took 2.0 to 2.9 times as long as in run 32, also on a 15-core AMD EPYC. Short checks on other databases ran beside placement, the tree and the global route for some of their minutes, and the detailed route ran alone. The first and second timing rounds of the third ``make release`` took 1.7 and 2.7 times as long as run 32's, with the CI run of 6e58ef3 beside the second round's repairs for about ten minutes. At that rate the build to GDS takes about 8 hours, against 3 h 43 min in run 32 and about 3 h 50 min in run 35, and the release steps come on top.
+
+First make release, stopped
+---------------------------
+
+The first round's route started at 20:58 UTC on 257 signal nets. Its first attempt stopped after 64 minutes, in the third pass, with DRT-1231 on ``u_addr_dma0.g_stream[1].stride[92]$_DFF_P_/D``, a pin without an access point on a net that the round did not change. The second attempt, with that pin listed, was stopped at 22:15 UTC at the start of its first pass. The first round's figures after its repairs, and everything later, therefore come from the runs below.
+
+Second make release in the same folder
+--------------------------------------
+
+The build folder was kept outside the repository. Each stage is stamped with a hash of its inputs' content, so ``make release`` there started again at the first timing round. It was started on 2026-12-24 at 22:26 UTC at commit 87186a5, which differs from ce6d74d only in documents, on the same machine. Its extraction and repairs gave the same figures, the same list of changed cells and the same legalized database as the first (``5_3_eco_placed.odb``, df58f17e38951167). It was stopped again at 23:05 in the route, and commit 6e58ef3 added the pin above to the first round's seed list (``flow/seq/eco_access.txt``), so that the route lays its net from the pins in the first attempt. ``make release`` at 6e58ef3 started at 23:07 UTC. The seed list is an input of the first round only, so every earlier stage stayed stamped, and the round's repairs gave the same database a third time.
+
+The worst path before the second and third rounds is the aligner's next-PC recurrence, from ``u_align.pc`` to the line queue's read pointer copies (``u_lineq.ptr_copy[2].ptr[4]`` at -43.3 ps, ``u_lineq.ptr_copy[0].ptr[8]`` at -14.7 ps), design review C1.
 
 Outcome
 -------
 
-The first round's route started at 20:58 UTC on 285 signal nets. The run was stopped at 22:15 UTC, in that route's third pass (1,812 and 623 violations after the first two, 598 at 90% of the third), so the first round, the two later rounds, the flavor ECO, the final stage and every release step did not run. No database of ce6d74d is signed off, and none of its figures after the first round's repairs is measured.
+The three timing rounds ran through, each route in one attempt, and the third round's routed database reads 0 violations. The flavor ECO (``5_7_eco``) started at 03:53 UTC, and the run was stopped at about 04:10 UTC, before the final stage, the GDS and the release steps, so that the work could land. No database of ce6d74d is signed off.
 
-The build folder is kept outside the repository. Each stage is stamped with a hash of its inputs' content, so ``make release`` in that folder would start again from the first timing round. That would make the release of two ``make release`` runs in one folder at one commit, as run 35 was at two commits.
+The build folder is kept outside the repository, and ``make release`` there starts again at the flavor ECO. The release will then be of three ``make release`` runs in one folder: ce6d74d to the first round's repairs, 87186a5 to the first round's route, and 6e58ef3 from there on. Their stage inputs are equal up to the first round, and the first round's seed list is the only input that differs in it.
 
 What went unchecked:
 
-- The routed figures after the first round, every later round, sign-off, the views and the own checks of ce6d74d.
+- The flavor ECO, the final stage, sign-off, the views and the own checks of ce6d74d. The third round's figure of +10.3 ps is the repair's estimate on the changed nets, and its routed database was not extracted here.
 - Whether the placement that left the recurrence 47 to 51 ps worse than runs 32 and 35 comes from the netlist's change or from the placer's course on a new netlist. No placement of ce6d74d was repeated.
+- Whether a route from an equal database repeats: the first round's route ran to its end once, from a database that the first two runs also made.

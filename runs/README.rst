@@ -372,12 +372,12 @@ Every run below was made with the committed scripts; runs 32 to 36 name their ma
      - n/a
    * - 36-start-decision-build
      - ce6d74d
-     - ``make release`` from an empty folder at ce6d74d (the START decision and error bit 4 mended): detailed route clean, first timing round repaired to +15.8 ps on its estimate; stopped in that round's route, since on this machine the build takes about 8 hours
+     - ``make release`` from an empty folder at ce6d74d (the START decision and error bit 4 mended), stopped after the first timing round's repairs, since on this machine the build takes about 8 hours; ``make release`` again in the same folder at 6e58ef3: three timing rounds routed clean (-43.3 and -14.7 ps extracted before the second and third), stopped in the flavor ECO
      - -87.6 (extracted, after the detailed route)
      - -2,073.0
      - +18.4 / -1.5 (extracted, after the detailed route)
      - 0
-     - 0 after detailed route
+     - 0 after the detailed route and after each timing round's route
      - n/a
 
 The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 33's final database, which is release 1.1's. Release 1.0's are in the history at its tag.
