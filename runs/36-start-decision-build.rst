@@ -84,12 +84,15 @@ The worst path before the second and third rounds is the aligner's next-PC recur
 Outcome
 -------
 
-The three timing rounds ran through, each route in one attempt, and the third round's routed database reads 0 violations. The flavor ECO (``5_7_eco``) started at 03:53 UTC, and the run was stopped at about 04:10 UTC, before the final stage, the GDS and the release steps, so that the work could land. No database of ce6d74d is signed off.
+The three timing rounds ran through, each route in one attempt, and the third round's routed database reads 0 violations. The flavor ECO (``5_7_eco``, 293 s) read -1.0 ps at SS on 28 endpoints under its 10 ps target and swapped 40 cells (38 in its first pass, 2 in its second). The final stage (435 s) reads setup +15.0 ps at SS (TNS 0), worst from ``start_valid`` to ``u_bstore.quad0_bank1.wdata[13]``, hold +24.9 ps at SS and +8.8 ps at FF, and no slew or capacitance violation, and the GDS was written (24 s). The third ``make release`` took 17,834 s to GDS and went on into the release steps at about 04:04 UTC; they were stopped at about 04:15 UTC so that the work could land. No database of ce6d74d is signed off.
 
-The build folder is kept outside the repository, and ``make release`` there starts again at the flavor ECO. The release will then be of three ``make release`` runs in one folder: ce6d74d to the first round's repairs, 87186a5 to the first round's route, and 6e58ef3 from there on. Their stage inputs are equal up to the first round, and the first round's seed list is the only input that differs in it.
+The flavor ECO's own summary after its second and third passes reads -514.2 and then -1,410.0 ps at SS (``5_7_eco.flavor.txt``, ``5_7_eco.repaired.summary.txt``), while its timing report written in the same session and the final stage read +15.0 ps. That figure was not explained here.
+
+The build folder is kept outside the repository, and ``make release`` there finds every stage up to the GDS stamped and runs only the release steps. The release will then be of four ``make release`` runs in one folder: ce6d74d to the first round's repairs, 87186a5 in the first round's route, and 6e58ef3 from there to the GDS and for the release steps. Their stage inputs are equal up to the first round, and the first round's seed list is the only input that differs in it.
 
 What went unchecked:
 
-- The flavor ECO, the final stage, sign-off, the views and the own checks of ce6d74d. The third round's figure of +10.3 ps is the repair's estimate on the changed nets, and its routed database was not extracted here.
+- Sign-off, the views and the own checks of ce6d74d. The final stage's figures are the flow's own reading.
+- The flavor ECO's summary of -1,410.0 ps against +15.0 ps in its timing report and in the final stage.
 - Whether the placement that left the recurrence 47 to 51 ps worse than runs 32 and 35 comes from the netlist's change or from the placer's course on a new netlist. No placement of ce6d74d was repeated.
 - Whether a route from an equal database repeats: the first round's route ran to its end once, from a database that the first two runs also made.

@@ -372,7 +372,7 @@ Every run below was made with the committed scripts; runs 32 to 36 name their ma
      - n/a
    * - 36-start-decision-build
      - ce6d74d
-     - ``make release`` from an empty folder at ce6d74d (the START decision and error bit 4 mended), stopped after the first timing round's repairs, since on this machine the build takes about 8 hours; ``make release`` again in the same folder at 6e58ef3: three timing rounds routed clean (-43.3 and -14.7 ps extracted before the second and third), stopped in the flavor ECO
+     - ``make release`` from an empty folder at ce6d74d (the START decision and error bit 4 mended), stopped after the first timing round's repairs, since on this machine the build takes about 8 hours; ``make release`` again in the same folder at 6e58ef3: three timing rounds routed clean (-43.3 and -14.7 ps extracted before the second and third), final stage +15.0 ps and GDS; stopped in the release steps
      - -87.6 (extracted, after the detailed route)
      - -2,073.0
      - +18.4 / -1.5 (extracted, after the detailed route)

@@ -12,7 +12,7 @@ The layout above and the floorplan by unit (`runs/floorplan.png`) are of release
 
 **Release 1.1** is signed off. Its database was built from an empty folder in run 32 (runs/32-release-1.1.rst), through three timing ECO rounds, and finished and released in run 33 (runs/33-release-1.1.rst) at commit 98773ac, where a flavor ECO on the routed database moved 147 cells to their SL flavor and changed no wire. `make release` there gave `SIGNOFF PASS seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars, and `make signoff` passed with every own check (exit status 0). The views, their readback, the four ECO checks, the clock report and the scan capture passed on the same database. Its RTL is 10fcb01: frozen at commit 86256d7 and changed at 58ca900 and 10fcb01, each for a reason from a sign-off run, and `make equiv-lineq` proves the second change equal to 58ca900. The flow runs from RTL to GDS (`make gds`): pins from the committed pin map, spare cells after global placement, a tree balanced to a 25 ps window with the scan chains walked leaf by leaf, three timing ECO rounds on the routed database, each starting with a trim of the routed tree's leaves and ending with a slew split, and the flavor ECO (runs/15, runs/17, runs/19, runs/28, runs/32, runs/33). The block is flat, so its timing is flat by construction. Open items are listed in runs/33-release-1.1.rst and in the integration notes.
 
-**After release 1.1.** The RTL changed once more, at ce6d74d, to mend two faults at the ports: a START after an enabled level's end bundle in that level's end line stopped a legal program on the line order, and at a line-order stop with the status link held low the error word left before the done word (specification, Floorplan, changes after the freeze; design review C17 and C18). The bench runs `+test=order` and `+test=banks` fail on 10fcb01 and pass on ce6d74d, and the bench, coverage (100% of lines and branches) and mutants (30 of 30, 19 of 20 control) pass in CI. No layout of ce6d74d is signed off yet, so release 1.1's layout and views still carry both faults (integration notes, Open items and limitations). The flow changed three times after release 1.1: the detailed route starts from the global route's DEF and a listing of its guides (`flow/canonical.tcl`), each timing ECO round gives its repairs a global route of the whole block without its wires (the cause of RSZ-0074, runs/35), and the final stage sets the supply connection rules again. Run 35 built RTL 10fcb01 with that flow from an empty folder, finished at 036d56d in the same folder, and passed every release step (`SIGNOFF PASS`, setup +7.1 ps at SS, runs/35). Run 36 built ce6d74d by `make release` from an empty folder with the lock reference beside it, through the detailed route (0 violations, 808,494 um) and the first timing round's repairs, and was stopped there, since on its machine each stage took 2.0 to 2.9 times as long as in run 32 (about 8 hours to GDS). `make release` then ran again in the same folder, which the content stamps restart at the first timing round, at 6e58ef3 (documents and one pin added to the first round's seed list, `flow/seq/eco_access.txt`). The three timing rounds ran through, each route in one attempt and clean (setup at SS -43.3 and -14.7 ps extracted before the second and third rounds, +10.3 ps on the third round's estimate), and the run was stopped in the flavor ECO, before the final stage and the release steps (runs/36-start-decision-build.rst). Release 1.1 stays the tagged release, and a release of ce6d74d needs the rest of that build and its release steps to pass.
+**After release 1.1.** The RTL changed once more, at ce6d74d, to mend two faults at the ports: a START after an enabled level's end bundle in that level's end line stopped a legal program on the line order, and at a line-order stop with the status link held low the error word left before the done word (specification, Floorplan, changes after the freeze; design review C17 and C18). The bench runs `+test=order` and `+test=banks` fail on 10fcb01 and pass on ce6d74d, and the bench, coverage (100% of lines and branches) and mutants (30 of 30, 19 of 20 control) pass in CI. No layout of ce6d74d is signed off yet, so release 1.1's layout and views still carry both faults (integration notes, Open items and limitations). The flow changed three times after release 1.1: the detailed route starts from the global route's DEF and a listing of its guides (`flow/canonical.tcl`), each timing ECO round gives its repairs a global route of the whole block without its wires (the cause of RSZ-0074, runs/35), and the final stage sets the supply connection rules again. Run 35 built RTL 10fcb01 with that flow from an empty folder, finished at 036d56d in the same folder, and passed every release step (`SIGNOFF PASS`, setup +7.1 ps at SS, runs/35). Run 36 built ce6d74d by `make release` from an empty folder with the lock reference beside it, through the detailed route (0 violations, 808,494 um) and the first timing round's repairs, and was stopped there, since on its machine each stage took 2.0 to 2.9 times as long as in run 32 (about 8 hours to GDS). `make release` then ran again in the same folder, which the content stamps restart at the first timing round, at 6e58ef3 (documents and one pin added to the first round's seed list, `flow/seq/eco_access.txt`). The three timing rounds ran through, each route in one attempt and clean (setup at SS -43.3 and -14.7 ps extracted before the second and third rounds, +10.3 ps on the third round's estimate), and the flavor ECO, the final stage (setup +15.0 ps at SS, hold +24.9 / +8.8 ps at SS / FF in the flow's reading) and the GDS followed. The run was stopped in the release steps, so nothing of ce6d74d is signed off yet (runs/36-start-decision-build.rst). Release 1.1 stays the tagged release, and a release of ce6d74d needs the rest of that build and its release steps to pass.
 
 | target | required | measured (run 33 unless named) | run |
 |---|---|---|---|
