@@ -84,7 +84,7 @@ The worst path before the second and third rounds is the aligner's next-PC recur
 Outcome
 -------
 
-The three timing rounds ran through, each route in one attempt, and the third round's routed database reads 0 violations. The flavor ECO (``5_7_eco``, 293 s) read -1.0 ps at SS on 28 endpoints under its 10 ps target and swapped 40 cells (38 in its first pass, 2 in its second). The final stage (435 s) reads setup +15.0 ps at SS (TNS 0), worst from ``start_valid`` to ``u_bstore.quad0_bank1.wdata[13]``, hold +24.9 ps at SS and +8.8 ps at FF, and no slew or capacitance violation, and the GDS was written (24 s). The third ``make release`` took 17,834 s to GDS and went on into the release steps at about 04:04 UTC; they were stopped at about 04:15 UTC so that the work could land. No database of ce6d74d is signed off.
+The three timing rounds ran through, each route in one attempt, and the third round's routed database reads 0 violations. The flavor ECO (``5_7_eco``, 293 s) read -1.0 ps at SS on 28 endpoints under its 10 ps target and swapped 40 cells (38 in its first pass, 2 in its second). The final stage (435 s) reads setup +15.0 ps at SS (TNS 0), worst from ``start_valid`` to ``u_bstore.quad0_bank1.wdata[13]``, hold +24.9 ps at SS and +8.8 ps at FF, and no slew or capacitance violation, and the GDS was written (24 s). The third ``make release`` took 17,834 s to GDS and went on into the release steps at about 04:04 UTC; they were stopped at 04:05 UTC so that the work could land. No database of ce6d74d is signed off.
 
 The flavor ECO's own summary after its second and third passes reads -514.2 and then -1,410.0 ps at SS (``5_7_eco.flavor.txt``, ``5_7_eco.repaired.summary.txt``), while its timing report written in the same session and the final stage read +15.0 ps. That figure was not explained here.
 
