@@ -17,6 +17,13 @@ source flow/parasitics.tcl
 # not under it before, is undone. The stage fails when the swaps leave a
 # slew or capacitance violation, or when a net's pins or an instance's place
 # changed (checked again by make eco-check on the two databases).
+#
+# The timer keeps the worst setup slack as a running figure. After cell swaps
+# with hold slack read between them, that figure went stale in run 36: it
+# named u_slot_mtx.grants[3] D at -1,410.0 ps at SS, whose own slack was
+# +35.4 ps, while the listed paths read +15.0 ps. Each pass therefore ends
+# with a full timing update (sta::arrivals_invalid), and the stage fails when
+# the worst slack at SS differs from the worst listed path at the end.
 set eco_source $::env(ECO_SOURCE)
 set eco_stage $::env(ECO_STAGE)
 load_stage $eco_source
@@ -156,6 +163,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
       dict set swapped $name $old_master
     }
   }
+  sta::arrivals_invalid
 }
 set worst [sta::worst_slack -max -corner slow]
 puts $log "end: worst setup [format %.1f $worst] ps at SS, [dict size $swapped] cells swapped, $undone swaps undone"
@@ -169,6 +177,21 @@ close $record
 # No pin lost its access here; the list is written empty for the comparison
 # of make eco-check.
 close [open $report_dir/$eco_stage.access.txt w]
+
+# The worst setup slack at SS against the worst listed path of any group.
+set listed ""
+foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] {
+  set slack [sta::time_sta_ui [$end slack]]
+  if {$listed eq "" || $slack < $listed} {
+    set listed $slack
+  }
+}
+if {$listed eq ""} {
+  utl::error FLW 103 "No setup path was listed at SS to compare with the worst slack."
+}
+if {abs($listed - $worst) > 0.05} {
+  utl::error FLW 104 "The worst setup slack at SS reads [format %.1f $worst] ps, the worst listed path [format %.1f $listed] ps."
+}
 
 set violations_after [violation_count]
 if {$violations_after > $violations_before} {
