@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with the committed scripts; runs 32 to 36 name their machine. Slack is setup at SS in ``func`` with 5% derates and 35 ps of uncertainty, ideal clocks and placement parasitics unless the record says otherwise. Hold is with an ideal clock until run 06. The DRC column gives the router's own count of violations, and the sign-off's deck results are in the records.
+Every run below was made with the committed scripts; runs 32 to 37 name their machine. Slack is setup at SS in ``func`` with 5% derates and 35 ps of uncertainty, ideal clocks and placement parasitics unless the record says otherwise. Hold is with an ideal clock until run 06. The DRC column gives the router's own count of violations, and the sign-off's deck results are in the records.
 
 .. list-table::
    :header-rows: 1
@@ -372,12 +372,21 @@ Every run below was made with the committed scripts; runs 32 to 36 name their ma
      - n/a
    * - 36-start-decision-build
      - ce6d74d
-     - ``make release`` from an empty folder at ce6d74d (the START decision and error bit 4 mended), stopped after the first timing round's repairs, since on this machine the build takes about 8 hours; ``make release`` again in the same folder at 6e58ef3: three timing rounds routed clean (-43.3 and -14.7 ps extracted before the second and third), final stage +15.0 ps and GDS; stopped in the release steps
+     - ``make release`` from an empty folder at ce6d74d (the START decision and error bit 4 mended), stopped after the first timing round's repairs, since on this machine the build takes about 8 hours; ``make release`` again in the same folder at 6e58ef3: three timing rounds routed clean (-43.3 and -14.7 ps extracted before the second and third), flavor ECO, final stage +15.0 ps and GDS; the release steps followed in run 37
      - -87.6 (extracted, after the detailed route)
      - -2,073.0
      - +18.4 / -1.5 (extracted, after the detailed route)
      - 0
      - 0 after the detailed route and after each timing round's route
      - n/a
+   * - 37-release-1.2
+     - ce6d74d
+     - flavor ECO again with a full timing update at each pass (d536cc3, same database byte for byte), final stage, GDS and the release of release 1.2 (release bars and ``make signoff`` PASS); renewed ``signoff.csv``; released layout committed
+     - +15.0 (sign-off)
+     - 0
+     - +24.9 / +8.8 (sign-off)
+     - 0
+     - DRC, LVS and routing clean
+     - 13,645
 
-The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 33's final database, which is release 1.1's. Release 1.0's are in the history at its tag.
+The layout pictures are ``layout.png`` (routed) and ``floorplan.png`` (by unit), both of run 37's final database, which is release 1.2's. Earlier releases' pictures are in the history at their tags.
