@@ -208,11 +208,11 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
    * - C9
      - Release 1.0's routed tree spread its register clock pins over 77.8 ps at SS against the own target of 50 ps. A 40 ps window set on the estimate acted as about 60 ps, because a delay string was only added for a whole step, and routing added about 15 ps more (runs/15, runs/20).
      - Window 25 ps with strings rounded to the nearest step and six balance rounds, and a flavor trim of the routed tree's leaves on the extracted wires at the start of each ECO round (specification, Clock tree).
-     - Met in release 1.1: 44.1 / 41.9 / 35.7 ps at SS / TT / FF on the final database's extracted wires (``make clock-report``, runs/33), from 55.9 ps after the detailed route and 43.9 ps after the first round's trim (runs/32). The mean insertion rose from 353.5 to 373.2 ps at SS and the delay buffers from 135 to 276.
+     - Met in release 1.1: 44.1 / 41.9 / 35.7 ps at SS / TT / FF on the final database's extracted wires (``make clock-report``, runs/33), from 55.9 ps after the detailed route and 43.9 ps after the first round's trim (runs/32). The mean insertion rose from 353.5 to 373.2 ps at SS and the delay buffers from 135 to 276. Release 1.2 reads 40.4 / 40.6 / 38.0 ps, with 380.0 ps of mean insertion at SS and 334 delay buffers (runs/37).
    * - C10
      - Hold at FF was +4.1 ps on release 1.0's database. Hold inside a block of this kit reads 4 to 6 ps worse in a top's flat timing (the sign-off command's notes on closing, ASAP7 section), and the integration notes ask the tile to time the block flat.
      - Every hold repair keeps 9 ps of margin, in place of 5.
-     - Met in release 1.1 at sign-off: +22.2 / +14.8 / +9.1 ps at SS / TT / FF in both modes, with 1,108 hold cells against 918, and setup at SS +11.2 ps against release 1.0's +7.9 ps (runs/33).
+     - Met in release 1.1 at sign-off: +22.2 / +14.8 / +9.1 ps at SS / TT / FF in both modes, with 1,108 hold cells against 918, and setup at SS +11.2 ps against release 1.0's +7.9 ps (runs/33). Release 1.2: +24.9 / +15.2 / +8.8 ps with 1,067 hold cells, setup +15.0 ps at SS (runs/37).
    * - C11
      - The flow fixed only each edge's pin region, so a rebuild could move the 208 DMA pins that the abutting engine must meet.
      - Every signal pin is placed from the pin map ``flow/seq/pins.txt``, which holds release 1.0's positions, and the floorplan and the views' readback fail on any difference from it.
@@ -224,11 +224,11 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
    * - C13
      - A late functional fix needs new cells, which a metal-only change cannot place.
      - 112 groups of 15 spare cells on a 15.3 x 15.6 um grid, tied, unclocked, off the chains, held FIRM and dont_touch (specification, Spare cells).
-     - Met in release 1.1: 1,680 spare cells, 1.84% of the 91,257 placed cells. ``make spares-check`` found them the same at placement and in the final database in name, master, place, status and connections, and failed on a listing with one spare moved; the scan checks count the 224 spare flops apart and fail on a clocked one (runs/30, runs/33).
+     - Met in release 1.1: 1,680 spare cells, 1.84% of the 91,257 placed cells. ``make spares-check`` found them the same at placement and in the final database in name, master, place, status and connections, and failed on a listing with one spare moved; the scan checks count the 224 spare flops apart and fail on a clocked one (runs/30, runs/33). Release 1.2: the same 1,680 spare cells, 1.84% of 91,220, and the same checks passed (runs/37).
    * - C14
      - Each timing ECO round routes its changed nets again, and the router moves wires around them that the round did not time. Run 32's second round left -16.0 ps at SS after +7.4 ps on its estimate, and its third round -1.0 ps after +10.2 ps (runs/32).
      - A flavor ECO after the third round moves the cells of the paths under +10 ps at SS to their SL flavor, which shares footprint and pins, so no wire changes and the extracted parasitics stay valid; ``make eco-check ECO_CHECK_FLAVOR=1`` fails on any rewired net. It reads the constraints after the extracted wires, so that the ports' reference register is chosen on them as in sign-off.
-     - Met in release 1.1: 147 cells swapped, no net rewired, setup +11.2 ps at SS at sign-off. A first attempt that read the constraints before the wires swapped 88 cells and signed off at +7.3 ps on port paths that the flow had read at +11.2 ps or better (runs/33).
+     - Met in release 1.1: 147 cells swapped, no net rewired, setup +11.2 ps at SS at sign-off. A first attempt that read the constraints before the wires swapped 88 cells and signed off at +7.3 ps on port paths that the flow had read at +11.2 ps or better (runs/33). Release 1.2: 40 cells swapped, no net rewired, +15.0 ps at SS at sign-off (runs/37).
    * - C15
      - Run 34's third timing ECO round stopped in ``repair_design`` with RSZ-0074: the resizer found the global route of ``_052573_`` to reach one of its eight loads, after the setup repair had swapped pins and resized cells. Runs 31 to 33 took the three rounds through on other layouts.
      - Cause found in runs/35. On a routed block ``repair_timing`` sets the parasitics source to the detailed routing, and the resizer then builds the tree of each net that it rebuffers from the global router's route of that net. The round's router held routes only for the nets that it had routed itself, so the tree of an unchanged net held only the loads in the driver's own routing cell. Routes read from the guides missed pins that the router places by their access points after the detailed route, and the router routes no net that has wires. Each timing round's extraction session now routes the block globally without its wires and writes the routes as segments, which the repair session reads with the router's connection and pin checks, and the guides of every net that keeps its wires are put back after the round.
@@ -240,8 +240,12 @@ The second whole sign-off (runs/11) left setup, hold, slew and the port-register
    * - C17
      - START after an enabled level's end bundle in that level's end line: lines 800 and 801, level 0 over b0 and b1 (end line 800, trip 3), level 1 over b0 to b4 (end line 801, trip 2), START at b2. The loop nest gives 13 bundles, and the fetch engine's first decision iterated level 0 in line 800 and requested line 800 where the aligner needed line 801, so the program stopped on the line order after 2 bundles. The same happened with START in the line where a level's end bundle only ends.
      - At START the fetch engine matches a level in START's line only when the level's end PC lies in that line at or after START's PC, from each level's end parcel and a bit that says whether its end PC lies in its end line (specification, Fetch and alignment). The reference model follows the same rule (RTL ce6d74d).
-     - Met in the RTL: both cases pass in the bench runs ``order`` and ``banks`` and in the model tests at ce6d74d, and fail on 10fcb01. No layout of ce6d74d is signed off yet, and release 1.1 carries the fault (runs/36).
+     - Met: both cases pass in the bench runs ``order`` and ``banks`` and in the model tests at ce6d74d, and fail on 10fcb01. Release 1.2 is laid out and signed off from ce6d74d (runs/36, runs/37). Releases 1.0 and 1.1 carry the fault.
    * - C18
      - A line-order stop with ``rtr_sts_ready`` held low from START for 14 cycles or more: the error word with bit 4 left before the done word, against the rule that the done word comes first, because the aligner raised bit 4 at stage A while the done word waited in stage X behind the status flag.
      - The status unit sets bit 4 from the done word with bit 49 at the edge that writes that word, so the error word is always queued behind it (RTL ce6d74d).
-     - Met in the RTL: the bench runs ``order`` and ``banks`` hold the link low for 0, 7, 14, 20, 27 and 40 cycles and pass at ce6d74d. Holds of 14 cycles and more fail on 10fcb01. No layout of ce6d74d is signed off yet, and release 1.1 carries the fault (runs/36).
+     - Met: the bench runs ``order`` and ``banks`` hold the link low for 0, 7, 14, 20, 27 and 40 cycles and pass at ce6d74d. Holds of 14 cycles and more fail on 10fcb01. Release 1.2 is laid out and signed off from ce6d74d (runs/36, runs/37). Releases 1.0 and 1.1 carry the fault.
+   * - C19
+     - The flavor ECO's summary of run 36 read -1,410.0 ps of setup at SS while every listed path and the final stage read +15.0 ps. The timer's running worst slack went stale after cell swaps with hold slack read between them, and named a pin whose own slack was +35.4 ps.
+     - Each pass of the flavor ECO ends with a full timing update, and the stage fails when its worst setup slack at SS differs from the worst listed path by more than 0.05 ps (commit d536cc3).
+     - Met: the stage gave the same database byte for byte and read +15.0 ps at SS, as the final stage and sign-off. With the update removed, the check stopped the stage on the same database (runs/37).

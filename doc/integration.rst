@@ -3,7 +3,7 @@ Siguniang-SEQ integration notes
 
 Siguniang-SEQ, the VLIW bundle sequencer of the compute tile, is placed once in every tile. The chip has 64 tiles, so the block is placed 64 times from one set of views. It is a flat ASAP7 hard block with one clock ``clk`` at 850 MHz (1176 ps) and a scan shift mode at 100 MHz. Its neighbours are the tile router on the north edge, the DMA engine on the west edge, which abuts the block, the matrix and vector engines on the east edge, which sit across the tile, and the tile's test controller on the south edge. The block takes its supply from the tile's bumps over it, through its own M8 and M9 straps. Port, packet and status formats are in the interface document (Siguniang-SEQ interface) and are not repeated here.
 
-Release 1.1 of the block was made at commit 98773ac (RTL 10fcb01). Run 32 built the block from an empty folder and repaired its routed database in three rounds of the timing ECO after detailed routing, each ending with a slew split. Run 33 took the same build folder through a flavor ECO, which changes cells to a faster flavor on the routed wires and changes no wire, then through the final stage and the release. The release signed off the final database with the release bars, which give ``SIGNOFF PASS seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and ``make signoff`` passed with every own check. It wrote the views from that database and read them back, and it ran the clock report, the ECO checks of every round, the scan capture and the project's own checks on the same database. Figures of the release database, its sign-off, the views, their readback, the clock report and the own checks are marked runs/33. Release 1.0 (commit bfa2c5e, runs 28 and 29) is quoted beside them only where the comparison helps the tile, marked runs/29. The few figures that were not measured again keep their older run and say so. For these notes the pin table script was run on release 1.1's abstract. Nothing else was timed, extracted or simulated for them.
+Release 1.2 of the block was made at commit d536cc3 (RTL ce6d74d). It comes from several ``make release`` runs in one build folder, not from one run in an empty folder. Run 36 built RTL ce6d74d from an empty folder and repaired its routed database in three rounds of the timing ECO after detailed routing, each ending with a slew split. It then ran a flavor ECO, which changes cells to a faster flavor on the routed wires and changes no wire, the final stage and the GDS. Run 37 ran the flavor ECO again in the same folder at d536cc3 with a corrected timing update, which gave the same database byte for byte, then the final stage, the GDS and the release. The release signed off the final database with the release bars, which give ``SIGNOFF PASS seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and ``make signoff`` passed with every own check. It wrote the views from that database and read them back, and it ran the clock report, the ECO checks of every round, the spares check, the scan capture and the project's own checks on the same database. Figures of the release database, its sign-off, the views, their readback, the clock report and the own checks are marked runs/37. Release 1.1 (commit 98773ac, RTL 10fcb01, runs 32 and 33) is quoted beside them only where the comparison helps the tile, marked runs/33. The few figures that were not measured again keep their older run and say so. For these notes the pin table script was run on release 1.2's abstract, and the ``clk`` arcs of the models and the reference pins of the SDC views were read from the view files. Nothing else was timed, extracted or simulated for them.
 
 Outline and placement
 ---------------------
@@ -42,14 +42,14 @@ West edge abutment
 The DMA engine abuts the west edge. Abutment needs the following from the engine and the tile:
 
 - The engine's 208 DMA pins must meet the block's pins on M4 at the same y positions (see Pin map). The block's pins are 0.024 um wide, two M4 tracks (0.096 um) apart, and reach 0.084 um into the block from its edge. The two slots' pins are interleaved. Where the engine's pins cannot match these positions, the tile must leave a routing channel between the two blocks.
-- The pin positions are fixed by the block's pin map (``flow/seq/pins.txt``), which holds every signal pin of release 1.0's abstract. The floorplan places each pin from its row and fails on any difference, and the views' readback fails when the abstract differs from the map. Release 1.1's abstract matches the map on all 696 signal pins (runs/33). A pin that moves in a later release is a change to the map, made with its reason.
+- The pin positions are fixed by the block's pin map (``flow/seq/pins.txt``), which holds every signal pin of release 1.0's abstract. The floorplan places each pin from its row and fails on any difference, and the views' readback fails when the abstract differs from the map. Release 1.2's abstract matches the map on all 696 signal pins (runs/37). A pin that moves in a later release is a change to the map, made with its reason.
 - The engine's registers at the DMA pins should be clocked at the mean arrival at the block's registers, because the west budget of 470 ps, the smallest of the three functional edges, counts from that edge (see Port timing).
-- DRC across the abutment is the tile's check. The block's DRC ran on one fifth of its own die and never with a neighbour (runs/33).
+- DRC across the abutment is the tile's check. The block's DRC ran on one fifth of its own die and never with a neighbour (runs/37).
 
 Pin map
 -------
 
-The tables below were generated from the abstract of release 1.0 (``build/seq/views/seq_top.lef``, written from run 28's final database in run 29) by ``tclsh tests/views/pin_table.tcl LEF``. The tables generated in the same way from release 1.1's abstract are the same, line for line (runs/33), as are those of runs 19, 17 and 10, so no pin has moved since run 10. Positions are the centres of the pin shapes in um from the die's lower left corner, in y on the west and east edges and in x on the north and south edges. Groups on one edge can interleave, so a group's span can overlap its neighbours'. The exact shape of every pin is in the abstract. The abstract has 696 signal pins: 197 on the north edge and 19 on the south edge on M5, 208 on the west edge and 272 on the east edge on M4.
+The tables below were generated from the abstract of release 1.0 (``build/seq/views/seq_top.lef``, written from run 28's final database in run 29) by ``tclsh tests/views/pin_table.tcl LEF``. The tables generated in the same way from release 1.2's abstract (runs/37) for these notes are the same, line for line, as are those of release 1.1 (runs/33) and of runs 19, 17 and 10, so no pin has moved since run 10. Positions are the centres of the pin shapes in um from the die's lower left corner, in y on the west and east edges and in x on the north and south edges. Groups on one edge can interleave, so a group's span can overlap its neighbours'. The exact shape of every pin is in the abstract. The abstract has 696 signal pins: 197 on the north edge and 19 on the south edge on M5, 208 on the west edge and 272 on the east edge on M4.
 
 .. list-table:: Signal pins by group
    :header-rows: 1
@@ -383,7 +383,7 @@ The tables below were generated from the abstract of release 1.0 (``build/seq/vi
 Port timing
 -----------
 
-The ready inputs ``dma0_uop_ready``, ``dma1_uop_ready``, ``mtx_uop_ready`` and ``vec_uop_ready`` go straight into the load of their slot's output register and the read of its queue in the same cycle, and ``rtr_sts_ready`` does the same for the status output register and the status queue. Every other functional input is registered at its pin. Every functional output comes from a register, and no path runs from an input pin to an output pin without a register. The budgets below are the tile's share of the period at each edge, outside the block. Both modes count them from the clock edge as it arrives at the block's registers on average, not from the ``clk`` pin. The constraints call ``at_mean_arrival clk`` from the sign-off command's SDC library, which sets every input and output delay against a register clock pin whose arrival is the mean. The written SDC views name that pin (``u_lineq.entry[1844]$_DFFE_PP_/CLK`` in the release's func view and ``u_lineq.entry[664]$_DFFE_PP_/CLK`` in its shift view, runs/33), so they can be read only with the block's netlist. Both pins differ from those in release 1.0's views, so an SDC view must be used with the netlist of the same release. The mean arrival for each corner is in Clock.
+The ready inputs ``dma0_uop_ready``, ``dma1_uop_ready``, ``mtx_uop_ready`` and ``vec_uop_ready`` go straight into the load of their slot's output register and the read of its queue in the same cycle, and ``rtr_sts_ready`` does the same for the status output register and the status queue. Every other functional input is registered at its pin. Every functional output comes from a register, and no path runs from an input pin to an output pin without a register. The budgets below are the tile's share of the period at each edge, outside the block. Both modes count them from the clock edge as it arrives at the block's registers on average, not from the ``clk`` pin. The constraints call ``at_mean_arrival clk`` from the sign-off command's SDC library, which sets every input and output delay against a register clock pin whose arrival is the mean. The written SDC views name that pin (``u_lineq.entry[1108]$_DFFE_PP_/CLK`` in the release's func view and ``u_sem.counts[17]$_SDFF_PP0_/CLK`` in its shift view, runs/37), so they can be read only with the block's netlist. Both pins differ from those in release 1.1's views (``u_lineq.entry[1844]`` and ``u_lineq.entry[664]``, runs/33), so an SDC view must be used with the netlist of the same release. The mean arrival for each corner is in Clock.
 
 .. list-table:: Functional mode (1176 ps)
    :header-rows: 1
@@ -454,43 +454,43 @@ The sign-off applies the same terms in both modes: 35 ps of setup and 10 ps of h
 Clock
 -----
 
-``clk`` enters at one M5 pin in the middle of the south edge. The tree inside the block is built after placement from LVT buffers and reaches 15,028 register clock pins, those of the 15,008 flops and the 20 SRAMs (runs/33). The spare flops are not clocked (see Spare cells). Its 64 clock gates sit ahead of the gated flops, and SRAM clocks are not gated. The same tree serves both modes, and the sign-off reports the same arrivals in ``shift`` as in ``func`` (runs/33).
+``clk`` enters at one M5 pin in the middle of the south edge. The tree inside the block is built after placement from LVT buffers and reaches 15,047 register clock pins, those of the 15,027 flops and the 20 SRAMs (runs/37). The spare flops are not clocked (see Spare cells). Its 64 clock gates sit ahead of the gated flops, and SRAM clocks are not gated. The same tree serves both modes, and the sign-off reports the same arrivals in ``shift`` as in ``func`` (runs/37).
 
 .. list-table:: Clock of the routed block, func
    :header-rows: 1
 
    * - corner
      - mean arrival at the registers (ps)
-     - latest port register (ps)
+     - port register farthest from the mean (ps)
      - port-register skew (ps), at most 58.8
      - ``clk`` insertion in the model, earliest rise / fall (ps)
      - ``clk`` insertion in the model, latest rise / fall (ps)
    * - SS
-     - 348.9 (runs/33)
-     - 363.6 (runs/33)
-     - 14.7, none of 728 registers over (runs/33), against 46.0 in release 1.0 (runs/29)
-     - 290.2 / 310.4 (runs/33)
-     - 338.3 / 369.2 (runs/33)
+     - 355.2 (runs/37)
+     - 336.2, before the mean (runs/37)
+     - 19.0, none of 728 registers over (runs/37), against 14.7 in release 1.1 (runs/33)
+     - 298.4 / 322.2 (runs/37)
+     - 344.0 / 375.2 (runs/37)
    * - TT
-     - 258.2 (runs/33)
-     - 276.9 (runs/33)
-     - 18.7, none over (runs/33), against 39.3 (runs/29)
-     - 220.8 / 232.1 (runs/33)
-     - 265.3 / 285.2 (runs/33)
+     - 263.9 (runs/37)
+     - 284.2 (runs/37)
+     - 20.2, none over (runs/37), against 18.7 (runs/33)
+     - 225.3 / 240.0 (runs/37)
+     - 271.2 / 291.6 (runs/37)
    * - FF
-     - 207.6 (runs/33)
-     - 230.0 (runs/33)
-     - 22.3, none over (runs/33), against 35.8 (runs/29)
-     - 180.6 / 187.7 (runs/33)
-     - 224.2 / 238.5 (runs/33)
+     - 213.0 (runs/37)
+     - 237.1 (runs/37)
+     - 24.2, none over (runs/37), against 22.3 (runs/33)
+     - 183.1 / 190.5 (runs/37)
+     - 229.9 / 244.8 (runs/37)
 
-The mean arrival and the port-register skew come from the release bars' report of run 33 on the release database. The port-register skew is the distance of the latest of the 728 registers that the sign-off counts as port registers from the mean, and its limit is 5% of the period (500 ps in shift). The latest one at every corner is a bank return data register (``quad_ret_data[678]``). The model's insertion delays are the ``clk`` pin's clock tree arcs in the func models of release 1.1. The shift models give the same values to within 0.031 ps. The worst clock slew at a register clock pin was 39.1 ps at TT, within the 60 ps limit (runs/33).
+The mean arrival and the port-register skew come from the release bars' report of run 37 on the release database. The port-register skew is the distance from the mean of the farthest of the 728 registers that the sign-off counts as port registers, early or late, and its limit is 5% of the period (500 ps in shift). At TT and FF the farthest is a bank return data register (``quad_ret_data[708]``), later than the mean. At SS it is a semaphore register (``u_sem.increment_index[16]``), earlier than the mean, so the SS row gives no latest port register. The model's insertion delays are the ``clk`` pin's clock tree arcs in the func models of release 1.2. The shift models give the same values to within 0.002 ps. The worst clock slew at a register clock pin was 41.3 ps at TT, within the 60 ps limit (runs/37).
 
-For the tile's tree, the block's ``clk`` pin should be taken as a sink whose insertion delay is the mean arrival above, because the port budgets count from it. The mean arrival falls from 348.9 ps at SS to 207.6 ps at FF (runs/33). Where the tile's own latency to the registers next to the block scales differently between corners, the difference at each corner comes out of the budgets and hold margins as described in Port timing. The model must be timed with a propagated clock. With an ideal clock at the tile, the timer shifted the clock at the model's pin by the model's insertion delay in run 10's draft models (runs/12). This was not tried again with later models, including those of release 1.1.
+For the tile's tree, the block's ``clk`` pin should be taken as a sink whose insertion delay is the mean arrival above, because the port budgets count from it. The mean arrival falls from 355.2 ps at SS to 213.0 ps at FF (runs/37). Where the tile's own latency to the registers next to the block scales differently between corners, the difference at each corner comes out of the budgets and hold margins as described in Port timing. The model must be timed with a propagated clock. With an ideal clock at the tile, the timer shifted the clock at the model's pin by the model's insertion delay in run 10's draft models (runs/12). This was not tried again with later models, including those of release 1.2.
 
-The release's clock tree was built from an empty folder in run 32. The builder balances levels across the clock gates. After the tree, strings of ``BUFx2_ASAP7_75t_L`` delay buffers, in steps of 20 ps, bring every register clock pin (free and gated flops and SRAMs) within a 25 ps window below the latest one at SS, on the placement's estimate. The number of buffers in a string is rounded to the nearest step, and the balance runs in six rounds (runs/33). Routing widens the tree, so each of the three timing ECO rounds first trims the routed tree's leaves by cell flavor (SL, L or R) on the extracted wires. The flavors share footprint and pins, so the wires stay as they are. After the third round a flavor ECO moved 147 cells on paths under +10 ps at SS to their SL flavor without changing any wire (runs/33). The project's clock report on the release's extracted final database, each corner timed apart, gives the following (runs/33):
+The release's clock tree was built from an empty folder in run 36. The builder balances levels across the clock gates. After the tree, strings of ``BUFx2_ASAP7_75t_L`` delay buffers, in steps of 20 ps, aim to bring every register clock pin (free and gated flops and SRAMs) within a 25 ps window below the latest one at SS, on the placement's estimate. The number of buffers in a string is rounded to the nearest step, and the balance ran in six rounds. On that estimate the register clock pins of release 1.2 spread over 38.4 ps at SS (runs/36). Routing widens the tree, so each of the three timing ECO rounds first trims the routed tree's leaves by cell flavor (SL, L or R) on the extracted wires. The flavors share footprint and pins, so the wires stay as they are. After the third round a flavor ECO moved 40 cells on paths under +10 ps at SS to their SL flavor without changing any wire (runs/37). The project's clock report on the release's extracted final database, each corner timed apart, gives the following (runs/37):
 
-.. list-table:: Arrival at the clock pins by group, release 1.1
+.. list-table:: Arrival at the clock pins by group, release 1.2
    :header-rows: 1
 
    * - corner
@@ -501,83 +501,83 @@ The release's clock tree was built from an empty folder in run 32. The builder b
      - latest (ps)
    * - SS, latest arrival
      - free flops
-     - 9,158
-     - 357.9
-     - 373.9
-     - 388.9
+     - 9,177
+     - 358.1
+     - 379.8
+     - 394.6
    * - SS, latest arrival
      - gated flops
      - 5,848
-     - 359.2
-     - 372.1
-     - 386.4
+     - 369.0
+     - 380.2
+     - 391.8
    * - SS, latest arrival
      - SRAMs
      - 20
-     - 344.8
-     - 365.3
-     - 375.3
+     - 354.1
+     - 375.4
+     - 391.5
    * - SS, latest arrival
      - clock gates
      - 64
-     - 224.8
-     - 254.7
-     - 287.0
+     - 221.6
+     - 264.6
+     - 292.7
    * - TT, latest arrival
      - free flops
-     - 9,158
+     - 9,177
      - 262.2
-     - 276.4
-     - 296.5
+     - 281.3
+     - 302.8
    * - TT, latest arrival
      - gated flops
      - 5,848
-     - 263.0
-     - 275.0
-     - 288.0
+     - 274.0
+     - 282.9
+     - 293.7
    * - TT, latest arrival
      - SRAMs
      - 20
-     - 254.6
-     - 270.4
-     - 279.5
+     - 262.3
+     - 278.4
+     - 295.1
    * - TT, latest arrival
      - clock gates
      - 64
-     - 171.8
-     - 191.0
-     - 214.5
+     - 168.9
+     - 200.2
+     - 220.6
    * - FF, earliest arrival
      - free flops
-     - 9,158
-     - 184.3
-     - 195.1
-     - 217.3
+     - 9,177
+     - 184.1
+     - 198.9
+     - 222.1
    * - FF, earliest arrival
      - gated flops
      - 5,848
-     - 181.9
-     - 191.6
-     - 201.8
+     - 190.2
+     - 198.5
+     - 207.9
    * - FF, earliest arrival
      - SRAMs
      - 20
-     - 181.6
-     - 192.6
-     - 200.4
+     - 187.1
+     - 198.8
+     - 215.3
    * - FF, earliest arrival
      - clock gates
      - 64
-     - 124.4
-     - 136.2
-     - 153.5
+     - 122.6
+     - 143.9
+     - 158.3
 
-Over all register clock pins, the flops and SRAMs without the clock gates, the skew is 44.1 ps at SS, 41.9 ps at TT and 35.7 ps at FF (runs/33), against 77.8 ps at SS and 53.0 ps at FF in release 1.0 (runs/29). The routed tree is wider than the 25 ps window set on the estimate and within the project's own target of 50 ps at SS. The mean insertion is 373.2 ps at SS, 275.8 ps at TT and 193.8 ps at FF. The report counts 276 delay buffers and 1,108 hold cells in the database. With the timer's default activity the clock network draws 6.58 mW at SS, 8.23 mW at TT and 10.88 mW at FF, which is 4.2, 4.6 and 5.0% of the block's power at that activity (runs/33).
+Over all register clock pins, the flops and SRAMs without the clock gates, the skew is 40.4 ps at SS, 40.6 ps at TT and 38.0 ps at FF (runs/37), against 44.1, 41.9 and 35.7 ps in release 1.1 (runs/33). The routed tree is wider than the 25 ps window set on the estimate and within the project's own target of 50 ps at SS. The mean insertion is 380.0 ps at SS, 281.9 ps at TT and 198.8 ps at FF. The report counts 334 delay buffers and 1,067 hold cells in the database. With the timer's default activity the clock network draws 6.68 mW at SS, 8.30 mW at TT and 10.98 mW at FF, which is 4.3, 4.7 and 5.1% of the block's power at that activity (runs/37).
 
 Power
 -----
 
-The block's supply pins are its M8 and M9 straps, 1.6 um wide. Each rail has one strap every 10.8 um on each layer, and the two rails are 5.4 um apart. The M8 straps run east to west across the core and the M9 straps north to south. Below them the block's own grid runs through M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps cross the macros' M4 supply pins. The table was generated from release 1.0's abstract together with the pin map. It is the same as the one generated from release 1.1's abstract (runs/33) and as those of runs 19, 17 and 10.
+The block's supply pins are its M8 and M9 straps, 1.6 um wide. Each rail has one strap every 10.8 um on each layer, and the two rails are 5.4 um apart. The M8 straps run east to west across the core and the M9 straps north to south. Below them the block's own grid runs through M7, M6 and M5 straps to the M1 and M2 rails, and the M5 straps cross the macros' M4 supply pins. The table was generated from release 1.0's abstract together with the pin map. It is the same, line for line, as the one generated for these notes from release 1.2's abstract (runs/37), and as those of release 1.1 (runs/33) and of runs 19, 17 and 10.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -641,20 +641,20 @@ A tile that places the bumps at another offset from the block's origin, or mirro
    * - figure
      - value
    * - static IR drop, bump-fed
-     - 1.00% on VDD and 1.19% on VSS, against 3% per rail (runs/33)
+     - 0.90% on VDD and 1.10% on VSS, against 3% per rail (runs/37)
    * - power at TT in the bench's workload
-     - 96.8 mW, of which 68.0 mW in the 20 macros and 7.5 mW in the clock network (runs/33)
+     - 96.9 mW, of which 68.0 mW in the 20 macros and 7.6 mW in the clock network (runs/37)
    * - power added for each bank (``fakeram_256x64``)
      - 0.58 mW on top of its Liberty power, 3 mW in all at full rate
    * - power added for each descriptor macro (``fakeram7_64x256``)
      - 2.58 mW on top of its Liberty power, 5 mW in all at full rate
 
-Each macro's Liberty power in the workload is about 2.42 mW (runs/08, not measured again since), and the sign-off adds the rest to reach 3 mW for a bank and 5 mW for a descriptor macro, the full-rate figures used for IR. The macros' power and the IR drop therefore rest on typical-only SRAM views and are estimates. The block's IR drop was analysed with ideal sources at the straps, so the drop in the tile's grid, the bumps and the package adds to it. How the IR limit is shared between the tile and the block is not set in this repository.
+Each macro's Liberty power in the workload is 2.42 mW (runs/37), and the sign-off adds the rest to reach 3 mW for a bank and 5 mW for a descriptor macro, the full-rate figures used for IR. The macros' power and the IR drop therefore rest on typical-only SRAM views and are estimates. The block's IR drop was analysed with ideal sources at the straps, so the drop in the tile's grid, the bumps and the package adds to it. How the IR limit is shared between the tile and the block is not set in this repository.
 
 Keep-out
 --------
 
-The south-east corner of the die, x = 234.346 to 248.346 um and y = 0 to 14 um, is kept free for the tile's thermal and process monitor on every layer up to M7. It holds no row, standard cell, pin or wire of the block on M1 to M7, and the abstract's obstructions leave exactly this square open. The floorplan check's keep-out items (empty, blocked to routing and to placement) pass on the release's final database, and the release's abstract passed the readback's obstruction check (runs/33).
+The south-east corner of the die, x = 234.346 to 248.346 um and y = 0 to 14 um, is kept free for the tile's thermal and process monitor on every layer up to M7. It holds no row, standard cell, pin or wire of the block on M1 to M7, and the abstract's obstructions leave exactly this square open. The floorplan check's keep-out items (empty, blocked to routing and to placement) pass on the release's final database, and the release's abstract passed the readback's obstruction check (runs/37).
 
 Above the keep-out the block's supply straps cross it:
 
@@ -690,17 +690,17 @@ The block carries spare cells for a metal-only fix (Siguniang-SEQ specification,
    * - item
      - value
    * - groups
-     - 112 groups of 15 cells on a grid of 15.3 x 15.6 um over the standard-cell rows, 23 of them moved to a free spot near their grid point (runs/33)
+     - 112 groups of 15 cells on a grid of 15.3 x 15.6 um over the standard-cell rows, 23 of them moved to a free spot near their grid point (runs/36)
    * - cells
      - 1,680 in all: per group one TIELOx1 that ties every input, one TIEHIx1 with its output open, 2 INVx1, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1 and XOR2x2, and 2 SDFHx1
    * - names
      - ``spare_<column>_<row>_<cell>``
    * - status
-     - placed FIRM and dont_touch, unchanged by the tree, the repairs and every ECO stage. ``make spares-check CHECK_STAGE=6_final`` found the spare cells at placement and in the final database the same in name, master, place, status and connections (runs/33)
+     - placed FIRM and dont_touch, unchanged by the tree, the repairs and every ECO stage. ``make spares-check CHECK_STAGE=6_final`` found the 1,680 spare cells at placement and in the final database the same in name, master, place, status and connections (runs/37)
    * - spare flops
-     - 224, not clocked (CLK tied low) and not on the scan chains, and the scan description lists them apart as idle spares
+     - 224, not clocked (CLK tied low) and not on the scan chains, and the scan description lists them apart as idle spares (runs/37)
    * - share
-     - 1,680 of the 91,257 placed cells of the final database (1.84%), taps, fill and decap not counted (runs/33)
+     - 1,680 of the 91,220 placed cells of the final database (1.84%), taps, fill and decap not counted (runs/37)
 
 The spares draw only leakage, which the block's power figure includes. They add no load to any functional or clock net, since their inputs hang on their own tie cells. A fix that uses a spare flop joins its CLK to the nearest clock leaf and takes SI and SE from its chain in metal, and the scan description then changes with it. Such a fix changes the block's views, which the tile must take again.
 
@@ -739,7 +739,7 @@ Scan
 
 Every functional flop of the block except the reset synchronizer's two is a scan flop, in 8 chains balanced within one flop and ordered leaf by leaf along the clock tree. The spare flops are scan cells too, but idle and off the chains (see Spare cells). Each chain has its own ``scan_in`` and ``scan_out`` pin on the south edge, under the chain's slice of the block, from west to east (see Pin map). Shift runs at 100 MHz with ``scan_en`` high. The chains are inserted in layout, so the RTL ties ``scan_out`` low and only the netlist has the chains.
 
-.. list-table:: Chains of release 1.1 (runs/33)
+.. list-table:: Chains of release 1.2 (runs/37)
    :header-rows: 1
 
    * - chain
@@ -748,52 +748,52 @@ Every functional flop of the block except the reset synchronizer's two is a scan
      - ``scan_out`` against ``scan_in``
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 1,875
-     - inverted
+     - 1,878
+     - true
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 1,876
+     - 1,878
      - true
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 1,876
+     - 1,878
      - true
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 1,876
+     - 1,878
      - true
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 1,875
-     - inverted
+     - 1,878
+     - true
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 1,876
+     - 1,878
      - true
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 1,876
+     - 1,878
      - true
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 1,876
-     - true
+     - 1,879
+     - inverted
 
 The scan flops are the kit's SDFH cells, which have only a QN output, and each flop's QN drives the next flop's SI. The data therefore inverts at every link, so a chain of odd length inverts from ``scan_in`` to ``scan_out`` and the state of each flop alternates in polarity along the chain. The pattern tool must take each flop's polarity from its place in the chain order.
 
-- ``scan_en`` is active high. It drives the SE pins of all 15,006 scan flops and the SE pins of the 64 clock gates, each without inversion (runs/33). The spare flops' SE pins are tied low. On a clock gate SE is the test enable, which passes the clock while it is high, so every gated flop shifts. With ``scan_en`` low in capture, the clock gates follow their functional enables.
+- ``scan_en`` is active high. It drives the SE pins of all 15,025 scan flops and the SE pins of the 64 clock gates, each without inversion (runs/37). The spare flops' SE pins are tied low. On a clock gate SE is the test enable, which passes the clock while it is high, so every gated flop shifts. With ``scan_en`` low in capture, the clock gates follow their functional enables.
 - The reset synchronizer's two flops (``u_reset_sync.stage1`` and ``rst_sync``) are outside the chains. Their output follows ``rst_n`` alone, so ``rst_n`` must be held steady through shift and capture. The project's shift and capture testbenches hold it high.
 - The 20 SRAM macros are not scanned and are black boxes to the chains, and the block has no memory BIST. Registers that capture from the macros' outputs (the quad return registers, for example) see only what the pattern tool's model of the macros gives them.
-- The time that ``scan_en`` takes to settle across its 15,070 SE pins is not reported, because both modes hold it constant and the models have no arc for it. The test controller must allow for it between shift and capture.
+- The time that ``scan_en`` takes to settle across its 15,089 SE pins is not reported, because both modes hold it constant and the models have no arc for it. The test controller must allow for it between shift and capture.
 
-``make views`` writes the scan description (``seq_top_scan.txt``), which gives the polarity of ``scan_en`` at every SE pin, each chain's ports, length and polarity, the flops and macros outside the chains with the reason for each, the idle spare flops, and the order of every chain from its ``scan_in``. It is traced from the delivered netlist, and it fails when an SE pin does not come from ``scan_en`` without inversion or when a flop stays outside the chains for no known reason. It accepts a spare flop off the chains only when it is idle, with every input tied low and QN open. The shift simulation (``make scan-check``) of the release's final netlist flushed all 8 chains and compared 512 bits over 1,940 edges (runs/33). Load, capture and unload (``make scan-capture``) passed on the same netlist with 4 patterns, 60,024 flop values compared against the netlist's own response and no mismatch, and all 64 clock gates open in shift (runs/33). 15,006 of the 15,008 flops are on the chains.
+``make views`` writes the scan description (``seq_top_scan.txt``), which gives the polarity of ``scan_en`` at every SE pin, each chain's ports, length and polarity, the flops and macros outside the chains with the reason for each, the idle spare flops, and the order of every chain from its ``scan_in``. It is traced from the delivered netlist, and it fails when an SE pin does not come from ``scan_en`` without inversion or when a flop stays outside the chains for no known reason. It accepts a spare flop off the chains only when it is idle, with every input tied low and QN open. The shift simulation (``make scan-check``) of the release's final netlist flushed all 8 chains and compared 512 bits over 1,943 edges (runs/37). Load, capture and unload (``make scan-capture``) passed on the same netlist with 4 patterns, 60,100 flop values compared against the netlist's own response and no mismatch, and all 64 clock gates open in shift (runs/37). 15,025 of the 15,027 flops are on the chains (runs/37).
 
-Since run 15 the chains are stitched again after the clock tree, so that the flops of one clock leaf follow each other. The release's chains have the same lengths and polarities as those of release 1.0 and of runs 19 and 17, and like them hold 80 more flops than run 10's (15,006 against 14,926), 10 more in each chain. The order differs from run 10's and was not compared with that of release 1.0, so the pattern tool must take it from the scan description of the release's views.
+Since run 15 the chains are stitched again after the clock tree, so that the flops of one clock leaf follow each other. Release 1.2's netlist has 19 more flops than release 1.1's (15,027 against 15,008), so its chains are longer than those of release 1.1 (1,875 and 1,876 flops, runs/33), and the chain of odd length, which inverts, is now chain 7 and not chains 0 and 4. The order was not compared with that of release 1.1, so the pattern tool must take lengths, polarities and order from the scan description of release 1.2's views.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final database into ``$(BUILD_DIR)/views``, and ``make views-check`` reads them back against that database. The set for the tile is that of release 1.1, written into ``build/seq/views`` of the release build from its final database (runs/33). Its README, the models and the scan description name commit 98773ac. The draft set in ``build/run10/views`` (runs/12) only tested the scripts and must not be used.
+``make views`` writes the views of the final database into ``$(BUILD_DIR)/views``, and ``make views-check`` reads them back against that database. The set for the tile is that of release 1.2, written into ``build/seq/views`` of the release build from its final database (runs/37). Its README, the models and the scan description name commit d536cc3. The draft set in ``build/run10/views`` (runs/12) only tested the scripts and must not be used.
 
 .. list-table::
    :header-rows: 1
@@ -825,28 +825,28 @@ Hand-off views
    * - ``README.txt``
      - the database and commit that the views come from, and the script that made each file
 
-The readback compares the abstract's pins with the database rectangle by rectangle, checks that every signal pin touches the die's edge, that the supply pins lie on M8 and M9 only and that the obstructions cover M1 to M7 exactly but for the keep-out. It passed on the release's views, with 698 pins against 698 in the database, for the func and the shift models at SS, TT and FF (runs/33). ``make views-check`` also required the readback to fail on a copy of the abstract with ``clk`` moved by 0.2 um, on the late models read in place of the early ones and on a cut early model. It required the scan description to fail on a netlist with an inverted SE and an unscanned flop and on one with a clocked spare flop, and to pass on one with an idle spare flop. Every case gave the required result (runs/33). The readback also times 7 inputs and 7 outputs through the models in a tile netlist and compares them with the block.
+The readback compares the abstract's pins with the database rectangle by rectangle, checks that every signal pin touches the die's edge, that the supply pins lie on M8 and M9 only and that the obstructions cover M1 to M7 exactly but for the keep-out. It passed on the release's views, with 698 pins against 698 in the database, for the func and the shift models at SS, TT and FF (runs/37). ``make views-check`` also required the readback to fail on a copy of the abstract with ``clk`` moved by 0.2 um, on the late models read in place of the early ones and on a cut early model. It required the scan description to fail on a netlist with an inverted SE and an unscanned flop and on one with a clocked spare flop, and to pass on one with an idle spare flop. Every case gave the required result (runs/37). The readback also times 7 inputs and 7 outputs through the models in a tile netlist and compares them with the block.
 
 The views have these known limits:
 
-- A late model holds one clock-to-output value for each output arc, the latest. Read alone, it lets the tile's hold check at an output see data 28.4 to 53.9 ps later than the block's earliest at SS and 13.7 to 30.3 ps later at FF (runs/33, 7 outputs), which is optimistic for hold. The early models carry the earliest value instead. The tile reads each corner's late model with ``read_liberty -max`` and its early model with ``read_liberty -min``. Both hold the cell ``seq_top`` with the same pins and arcs, so the timer takes setup from the late model and hold from the early one.
-- Each clock-to-output table of an early model is the late table moved by the block's earliest arrival at the port less the late table's value. Both are taken at 5 fF, the output load of the SDC, without derates, and the table is read at that load plus the port's own capacitance, as the timer reads it. In the release's models the tables moved by 25.9 to 56.9 ps at SS, 18.5 to 39.1 ps at TT and 13.7 to 31.6 ps at FF, the same in both modes (515 arcs, runs/33). Read back beside the late models, these early models gave the block's earliest clock-to-output to 0.0 ps at every corner in both modes (7 outputs, runs/33). ``make views-check`` allows 0.5 ps and fails when the late models are read in place of the early ones. Against the block with the sign-off's derates and drivers, the early clock-to-output lies 3.5 to 8.7 ps early at SS, between 0.2 ps early and 3.6 ps late at TT, and 2.6 to 5.5 ps late at FF (runs/33), so the tile's own early derate is needed on it.
-- Away from 5 fF an early table follows the slope of the late table. Against the block's earliest arrival at 11.52 fF, the early tables of run 19's final database lie 0.2 to 1.0 ps early at SS and 0.2 to 0.9 ps early at TT and FF. At SS they lie up to 0.4 ps late at 2.88 fF, which is optimistic for hold, and 0.6 to 2.8 ps early at 23.04 fF (func, all 515 arcs, runs/24). This comparison was not made again on the models of release 1.0 or 1.1. Other loads, and the shift models away from 5 fF, were not compared.
-- The models are written as the timer measures them, without derates, uncertainty or driving cells. Against the block with the sign-off's derates and drivers they ask 49.0 to 51.5 ps less hold at SS, 29.7 to 31.6 ps at TT and 20.9 to 22.7 ps at FF, and give a latest clock-to-output 42.3 to 47.8 ps earlier at SS. Setup differs by -17.4 to +2.1 ps (runs/33, 7 inputs and 7 outputs). The tile applies its own derates and clock driver to the model, which recovers part of this. How much was not measured.
-- Input setup and hold in the models equal the block's figures under the same conditions to 0.1 ps at every corner, and the latest clock-to-output lies 12.7 to 14.3 ps above the block's at SS, 8.8 to 9.3 ps at TT and 6.2 to 6.5 ps at FF (runs/33). This comes from ``write_timing_model``, which measures each output with the SDC's 5 fF load on it and files the value under the port's own capacitance, so the late tables read late by the delay of that load (runs/24). It errs on the safe side for setup at the tile. Only 14 ports were compared. The shift models, compared with the block in ``shift`` without the sign-off's terms, give the same figures as the func models (runs/33).
+- A late model holds one clock-to-output value for each output arc, the latest. Read alone, it lets the tile's hold check at an output see data 27.6 to 71.0 ps later than the block's earliest at SS and 14.5 to 41.5 ps later at FF (runs/37, 7 outputs, the most at ``rtr_cfg_ready``), which is optimistic for hold. The early models carry the earliest value instead. The tile reads each corner's late model with ``read_liberty -max`` and its early model with ``read_liberty -min``. Both hold the cell ``seq_top`` with the same pins and arcs, so the timer takes setup from the late model and hold from the early one.
+- Each clock-to-output table of an early model is the late table moved by the block's earliest arrival at the port less the late table's value. Both are taken at 5 fF, the output load of the SDC, without derates, and the table is read at that load plus the port's own capacitance, as the timer reads it. In the release's models the tables moved by 25.6 to 74.7 ps at SS, 18.3 to 52.8 ps at TT and 14.0 to 42.4 ps at FF, the same in both modes (515 arcs, runs/37). Read back beside the late models, these early models gave the block's earliest clock-to-output to 0.0 ps at every corner in both modes (7 outputs, runs/37). ``make views-check`` allows 0.5 ps and fails when the late models are read in place of the early ones. Against the block with the sign-off's derates and drivers, the early clock-to-output lies between 7.4 ps early and 0.8 ps late at SS, 0.4 to 6.2 ps late at TT, and 2.9 to 7.5 ps late at FF (runs/37), so the tile's own early derate is needed on it.
+- Away from 5 fF an early table follows the slope of the late table. Against the block's earliest arrival at 11.52 fF, the early tables of run 19's final database lie 0.2 to 1.0 ps early at SS and 0.2 to 0.9 ps early at TT and FF. At SS they lie up to 0.4 ps late at 2.88 fF, which is optimistic for hold, and 0.6 to 2.8 ps early at 23.04 fF (func, all 515 arcs, runs/24). This comparison was not made again on the models of releases 1.0, 1.1 or 1.2. Other loads, and the shift models away from 5 fF, were not compared.
+- The models are written as the timer measures them, without derates, uncertainty or driving cells. Against the block with the sign-off's derates and drivers they ask 48.9 to 51.7 ps less hold at SS, 30.1 to 32.0 ps at TT and 21.4 to 23.0 ps at FF, and give a latest clock-to-output 43.0 to 52.9 ps earlier at SS. Setup differs by -17.1 to +0.1 ps (runs/37, 7 inputs and 7 outputs). The tile applies its own derates and clock driver to the model, which recovers part of this. How much was not measured.
+- Input setup and hold in the models equal the block's figures under the same conditions to 0.1 ps at every corner, and the latest clock-to-output lies 12.3 to 14.3 ps above the block's at SS, 8.5 to 9.3 ps at TT and 6.1 to 6.5 ps at FF (runs/37). This comes from ``write_timing_model``, which measures each output with the SDC's 5 fF load on it and files the value under the port's own capacitance, so the late tables read late by the delay of that load (runs/24). It errs on the safe side for setup at the tile. Only 14 ports were read back through the models. Over all 515 clock-to-output arcs, ``make views`` puts the late tables at 5 fF 10.8 to 14.7 ps above the block's latest arrival at SS, 7.6 to 9.6 ps at TT and 5.7 to 6.7 ps at FF (runs/37). The shift models, compared with the block in ``shift`` without the sign-off's terms, give the same figures as the func models (runs/37).
 - ``scan_en`` has no arc, since both modes hold it constant. ``rst_n`` has a setup arc only. The 11 outputs ``rtr_sts_data[63]`` and ``rtr_sts_data[59:50]`` are tied low and have no arc.
-- The shift models equal the func models but for the ``clk`` pin's insertion delays, whose difference is given in Clock (runs/33). Run 10's draft shift model at SS had an earliest clock rise 48.1 ps later than its func model (runs/12). Why that difference has gone was not looked into.
+- The shift models equal the func models but for the ``clk`` pin's insertion delays, whose difference is given in Clock (runs/37). Run 10's draft shift model at SS had an earliest clock rise 48.1 ps later than its func model (runs/12). Why that difference has gone was not looked into.
 - The models list VDD and VSS as plain input pins without ``pg_pin`` groups. How a tile links them was not tried.
 - The abstract has no antenna data.
 - The SDC views set port delays against a register clock pin inside the block, so they need the block's netlist. They were not read back.
-- The GDS is a copy of the final stream, with the same checksum as the stream that run 33 signed off, and was not compared with the abstract. The physical netlist was not read back or compared with the layout.
+- The GDS is a copy of the final stream, with the same checksum as the stream that run 37 signed off, and was not compared with the abstract. The physical netlist was not read back or compared with the layout.
 - The sign-off command was not run on the views.
 - The SRAM macros have typical-only Liberty views, which every corner uses with 10% derates. Timing through the macros at SS and FF is therefore an estimate, in the models as in the block's sign-off.
 
 Open items and limitations
 --------------------------
 
-The sign-off's list of open items (``signoff/pending``) is empty. The flow's own budgets and release 1.1's open items, each with the figure of the newest run that has it:
+The sign-off's list of open items (``signoff/pending``) is empty. The flow's own budgets and release 1.2's open items, each with the figure of the newest run that has it:
 
 .. list-table::
    :header-rows: 1
@@ -855,20 +855,20 @@ The sign-off's list of open items (``signoff/pending``) is empty. The flow's own
      - figure
      - effect at the tile
    * - utilization
-     - 51.7% of the 22,211 um2 free area at the start, against 52 +- 5%. The floorplan check judges this starting figure, which global placement stores in the database, and passes the item on the release database. Its line gives 62.4% of the free area for the final database (runs/33).
+     - 51.7% of the 22,211 um2 free area at the start, against 52 +- 5%. The floorplan check judges this starting figure, which global placement stores in the database, and passes the item on the release database. Its line gives 62.3% of the free area for the final database (runs/37).
      - none, the outline is fixed
    * - region budgets
-     - address-unit strips at 61.5% and 63.8%, crossbar and line queue at 65.0%, descriptor channels 675 nets against 715 and 724 tracks, at the placement of run 28 (runs/28). The specification now states the budget that the routes carried, every region at most 67% at placement and each channel at most 95% of its tracks, and the placement of run 31 meets it with 66.0% at most, 94.4% and 93.2% (runs/31). The row has left the sign-off's open items.
-     - none, the block routes with 0 violations (runs/29, runs/31)
+     - the specification states the budget that the routes carried, every region at most 67% at placement and each channel at most 95% of its tracks. Release 1.2's placement meets it with 66.7% at most (crossbar and line queue) and descriptor channels of 675 nets against 715 and 724 tracks, 94.4% and 93.2% (runs/36). The row has left the sign-off's open items.
+     - none, the block routes with 0 violations (runs/37)
 
-Setup in ``func`` is met at every corner, with +11.2 ps at SS the least, on a path from ``align_pc[5]`` to ``u_lineq.ptr_copy[6].ptr[6]`` (runs/33). At TT and FF the worst path runs from the input ``mtx_uop_ready`` to ``u_slot_mtx.read_ptr[0]``, with +130.3 ps and +189.4 ps. Hold, slew and the port-register skew, which were open on run 10's database, pass. Hold is met at every corner in both modes, and the least hold, at FF, is on the path from the ``desc_wr_data[28]`` register to the dma0 descriptor macro's ``wd_in[28]`` (runs/33). No pin is over its slew or capacitance limit. The worst slew is 273.4 ps at SS, 272.3 ps at TT and 282.4 ps at FF against 320 ps, each at ``clone29797/A`` (runs/33). The port-register skew is in Clock.
+Setup in ``func`` is met at every corner, with +15.0 ps at SS the least, on a path from ``start_valid`` to ``u_bstore.quad0_bank1.wdata[13]`` (runs/37). At TT and FF the worst path runs from the input ``mtx_uop_ready`` to the ``mtx_uop_data[51]`` output register, with +143.6 ps and +206.4 ps (runs/37). Hold, slew and the port-register skew, which were open on run 10's database, pass. Hold is met at every corner in both modes, and the least hold, at FF, is on the scan link from ``u_slot_vec.entries[111]`` to the SI pin of ``u_lineq.second_rest[169]`` (runs/37). No pin is over its slew or capacitance limit. The worst slew is 278.4 ps at SS, 279.9 ps at TT and 287.4 ps at FF against 320 ps, each at ``clone28456/A`` (runs/37). The port-register skew is in Clock.
 
-Release 1.1 repaired its routed database in three timing ECO rounds and a flavor ECO. Each timing round repairs setup with 10 ps of margin on its estimate for the nets that it changes, and its route moves other wires that the round did not time. The third round therefore left -1.0 ps of setup at SS after its route, on one endpoint from ``start_valid`` to ``u_bstore.quad0_bank3.wdata[63]`` (runs/32). The timing rounds read the constraints before the extracted wires, so their port budgets can differ from the sign-off's by a few ps. The flavor ECO and the final stage read them after. Read that way, the third round's database had 73 endpoints under the flavor ECO's target of +10 ps at SS, -7.8 ps the worst, and the flavor ECO left +10.8 ps with no swap undone for hold (runs/33). Its ECO check found every change a change of flavor in place and no net with changed pins or wires, so the extracted parasitics stay valid (runs/33).
+Release 1.2 repaired its routed database in three timing ECO rounds and a flavor ECO. Each timing round repairs setup with 10 ps of margin on its estimate for the nets that it changes, and its route moves other wires that the round did not time. The third round reached +10.3 ps of setup at SS on its estimate (runs/36). The timing rounds read the constraints before the extracted wires, so their port budgets can differ from the sign-off's by a few ps. The flavor ECO and the final stage read them after. Read that way, the third round's routed database had 28 endpoints under the flavor ECO's target of +10 ps at SS, -1.0 ps the worst, from ``u_align.pc[1]`` to ``u_lineq.ptr_copy[0].ptr[8]``. The flavor ECO moved 40 cells to SL in two passes and left +15.0 ps with no swap undone for hold (runs/37). Its ECO check found all 40 changes to be changes of flavor in place and no net with changed pins or wires, so the extracted parasitics stay valid (runs/37).
 
 Other limitations:
 
-- Release 1.1 was not built in one ``make release`` from an empty folder at its commit. Its stages up to the third timing round come from run 32's build from an empty folder at 71ebcc0 and 9cbc2f0, whose stage inputs are those of 98773ac, and the last three stages from run 33 (runs/33). DRC ran on 100 of the die's 500 windows, and the other four fifths were not checked. The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no devices (runs/33).
-- The views and figures in these notes come from the release database of run 33. Every signal pin comes from the pin map, so a rebuild does not move the pins. Runs 31 and 32, from empty folders on two machines, gave the same databases from the tree stage to the detailed route, but the tree stage's database varies in internal order with the environment and the working folder at an equal DEF (runs/32), and a third build, whose tree and global route had another order at equal DEFs, routed to another layout (runs/33). A rebuild therefore does not give the released layout again, so it is committed as ``layouts/seq_top_final.def.gz``, and ``make restore-layout`` reads it back to a database that writes the same DEF byte for byte (runs/33). The stage times of runs 32 and 33 add up to 3 h 43 min from an empty folder to GDS (runs/33).
-- Every hold repair in the flow keeps 9 ps of margin. Hold at sign-off is +22.2 ps at SS, +14.8 ps at TT and +9.1 ps at FF in both modes (runs/33), against +20.5, +11.4 and +4.1 ps in release 1.0 (runs/29). In flat timing of a top with a block's netlist and parasitics, hold inside a block has been seen 4 to 6 ps worse than in the block timed alone with this kit (the sign-off command's notes on closing, ASAP7 section), and the 9 ps margin was set to cover that loss (Siguniang-SEQ specification, Clock tree). The loss was not measured for this block. Tile sign-off should time the block's hold paths at FF flat, from its netlist and SPEF, and not from the models alone.
-- Release 1.1's netlist and views are of RTL 10fcb01, which has two faults at the ports that RTL ce6d74d mends and that no released layout carries yet. A START after an enabled level's end bundle in that level's end line, or in the line where that end bundle only ends, stops the program on the line order: a done word with bit 49 follows the bundles before the level's end bundle, then an error word with bit 4. With release 1.1 a program must therefore start at a bundle that no enabled level's end bundle precedes in START's line or only ends in. At a line-order stop with ``rtr_sts_ready`` held low for 14 cycles or more, the error word with bit 4 can come before the done word, so the tile must not rely on that order with release 1.1 (Siguniang-SEQ specification, Floorplan, changes after the freeze).
+- Release 1.2 was not built in one ``make release`` from an empty folder at its commit. It comes from several ``make release`` runs in one build folder. In run 36 the stages up to detailed routing were built from an empty folder at ce6d74d, and the three timing rounds, the first flavor ECO, the final stage and the GDS ran at 6e58ef3, which differs from ce6d74d in the first round's seed list (runs/36). Run 37 ran the flavor ECO again at d536cc3 with a corrected timing update, which gave the same database byte for byte, then the final stage, the GDS and the release steps (runs/37). DRC ran on 100 of the die's 500 windows, and the other four fifths were not checked. The kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no devices (runs/37).
+- The views and figures in these notes come from the release database of run 37. Every signal pin comes from the pin map, so a rebuild does not move the pins. Runs 31 and 32, from empty folders on two machines, gave the same databases from the tree stage to the detailed route, but the tree stage's database varies in internal order with the environment and the working folder at an equal DEF (runs/32), and a third build, whose tree and global route had another order at equal DEFs, routed to another layout (runs/33). A rebuild therefore does not give the released layout again, so the released layout is committed as ``layouts/seq_top_final.def.gz``. ``make restore-layout`` read release 1.2's DEF back to a database that writes the same DEF byte for byte (runs/37). Run 36's stage times add up to about 8 hours from an empty folder to GDS, on a machine where each stage took 2.0 to 2.9 times as long as in run 32, against 3 h 43 min for release 1.1 (runs/33, runs/36).
+- Every hold repair in the flow keeps 9 ps of margin on its own timing. Hold at sign-off is +24.9 ps at SS, +15.2 ps at TT and +8.8 ps at FF in both modes (runs/37), against +22.2, +14.8 and +9.1 ps in release 1.1 (runs/33). At FF it is 0.2 ps under that margin. The third round left +9.1 ps on its estimate (runs/36), and its routed database reads +8.8 ps on the extracted wires (runs/37). In flat timing of a top with a block's netlist and parasitics, hold inside a block has been seen 4 to 6 ps worse than in the block timed alone with this kit (the sign-off command's notes on closing, ASAP7 section), and the 9 ps margin was set to cover that loss (Siguniang-SEQ specification, Clock tree). The loss was not measured for this block. Tile sign-off should time the block's hold paths at FF flat, from its netlist and SPEF, and not from the models alone.
+- Release 1.2 is of RTL ce6d74d, which mends two faults at the ports of RTL 10fcb01. A START after an enabled level's end bundle in that level's end line no longer stops a legal program on the line order, and at a line-order stop with ``rtr_sts_ready`` held low the done word now leaves before the error word. Release 1.1 still carries both faults (Siguniang-SEQ specification, Floorplan, changes after the freeze).
 - Stated in their own sections: the estimates that rest on typical-only SRAM views (Power, Hand-off views), the share of the IR limit between the tile and the block (Power), the settling time of ``scan_en`` (Scan) and the limits of the views (Hand-off views).
