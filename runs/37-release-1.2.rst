@@ -152,7 +152,7 @@ Hold at FF is 0.3 ps under release 1.1's and still above the tile's own target o
 Records and layout
 ------------------
 
-``signoff run signoff/seq.toml --record -j 6`` renewed ``runs/signoff.csv`` from the release database (RECORD_RESULT). ``make layout-def`` wrote ``layouts/seq_top_final.def.gz`` (17.7 MB), and ``make restore-layout`` read it back to a database that writes the same DEF byte for byte. ``make image`` and ``make floorplan-image`` drew ``runs/layout.png`` and ``runs/floorplan.png`` from the final database.
+``signoff run signoff/seq.toml --record -j 6`` renewed ``runs/signoff.csv`` from the release database (``SIGNOFF PASS seq: 28 passed``, the record item not applicable in a recording run, 17 figures written). ``make layout-def`` wrote ``layouts/seq_top_final.def.gz`` (17.7 MB), and ``make restore-layout`` read it back to a database that writes the same DEF byte for byte. ``make image`` and ``make floorplan-image`` drew ``runs/layout.png`` and ``runs/floorplan.png`` from the final database.
 
 Build time
 ----------
